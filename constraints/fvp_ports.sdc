@@ -1,0 +1,61 @@
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets by interface
+# shift mode holds every port, the stream and bus ports included, to 40% of its clock
+set test_share 0.4
+if {$fvp_mode eq "shift"} {
+  set pixel_delay [expr {$test_share * $core_period}]
+  set result_delay [expr {$test_share * $core_period}]
+  set bus_input_delay [expr {$test_share * $bus_period}]
+  set bus_output_delay [expr {$test_share * $bus_period}]
+} else {
+  set pixel_delay 400
+  set result_delay 550
+  set bus_input_delay 1800
+  set bus_output_delay 2000
+}
+set core_test_delay [expr {$test_share * $core_period}]
+set bus_test_delay [expr {$test_share * $bus_period}]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk_core]
+set bus_outside [at_mean_arrival hclk]
+
+# pixel input, west edge
+set pixel_inputs [get_ports {pix_tdata[*] pix_tvalid pix_tlast pix_tuser}]
+set_input_delay {*}$core_outside -max $pixel_delay $pixel_inputs
+set_input_delay {*}$core_outside -min 0 $pixel_inputs
+set_output_delay {*}$core_outside -max $pixel_delay [get_ports pix_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports pix_tready]
+
+# result output, east edge
+set result_outputs [get_ports {res_tdata[*] res_tvalid res_tlast res_tuser}]
+set_output_delay {*}$core_outside -max $result_delay $result_outputs
+set_output_delay {*}$core_outside -min 0 $result_outputs
+set_input_delay {*}$core_outside -max $result_delay [get_ports res_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports res_tready]
+
+# ahb-lite, south edge
+set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
+  ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set bus_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$bus_outside -max $bus_input_delay $bus_inputs
+set_input_delay {*}$bus_outside -min 0 $bus_inputs
+set_output_delay {*}$bus_outside -max $bus_output_delay $bus_outputs
+set_output_delay {*}$bus_outside -min 0 $bus_outputs
+
+# resets
+set_input_delay {*}$core_outside -max $core_test_delay [get_ports rst_core_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_core_n]
+set_input_delay {*}$bus_outside -max $bus_test_delay [get_ports hresetn]
+set_input_delay {*}$bus_outside -min 0 [get_ports hresetn]
+
+# test and bist pins, south edge
+set test_inputs [get_ports {test_mode scan_en scan_in[*] bist_start}]
+set test_outputs [get_ports {scan_out[*] bist_done bist_fail}]
+set_input_delay {*}$core_outside -max $core_test_delay $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+set_output_delay {*}$core_outside -max $core_test_delay $test_outputs
+set_output_delay {*}$core_outside -min 0 $test_outputs
