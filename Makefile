@@ -1,0 +1,83 @@
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+TOP = fvp
+BUILD = build/$(TOP)
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+MACROS = fakeram7_256x256 fakeregfile_128x64
+
+# the slow corner's LVT libraries come ahead of SLVT, so registers and clock buffers are LVT,
+# and the macros come last, since the first library sets the units.
+SYNTH_LIBERTY = $(strip $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))) \
+  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib))
+SYNTH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# design
+RTL = rtl/fvp_pkg.sv $(filter-out rtl/fvp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MODELS = $(sort $(wildcard tb/models/*.v tb/models/*.sv))
+CLOCK_GATE = ICGx1_ASAP7_75t_L
+CLOCKS = clk_core hclk
+FLOW_SDC = constraints/fvp_flow.sdc
+FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/fvp_,clocks.sdc collar.sdc ports.sdc crossings.sdc)
+
+.PHONY: all ci synth equiv lint clean FORCE
+all: synth equiv
+ci: lint equiv
+
+# each stage keeps the sha256 sums of its inputs and its command in a stamp file, which is
+# rewritten only when they differ, so a stage is redone when content changes and not on dates.
+# $(call stamp,FILE,INPUTS,COMMAND TEXT)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo '$(subst ','"'"',$(3))'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# synthesis
+SYNTH_OUT = $(BUILD)/synth
+SYNTH_COMMAND = $(call synth_run,$(SYNTH_OUT),$(TOP),$(RTL),$(FLOW_SDC),$(SYNTH_LIBERTY),$(SYNTH_LEF))
+
+synth: $(SYNTH_OUT)/$(TOP).v
+
+$(SYNTH_OUT)/inputs.sha256: FORCE
+	$(call stamp,$@,$(RTL) $(FLOW_SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBERTY) $(SYNTH_LEF),$(SYNTH_VERSION) $(SYNTH_COMMAND))
+
+$(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/inputs.sha256
+	@echo "synthesis of $(TOP) into $(SYNTH_OUT)"
+	@$(SYNTH_COMMAND)
+	@grep -h "FLOW-040" $(SYNTH_OUT)/synth.log
+	@cat $(SYNTH_OUT)/units.txt
+
+# equivalence of the synthesized netlist with the rtl
+EQUIV_OUT = $(BUILD)/equiv
+EQUIV_COMMAND = $(call equiv_run,$(EQUIV_OUT),$(TOP),$(RTL),$(SYNTH_LIBERTY),$(SYNTH_OUT)/$(TOP).v,$(SYNTH_OUT)/stages,$(CLOCKS))
+
+equiv: $(EQUIV_OUT)/result.txt
+
+$(EQUIV_OUT)/inputs.sha256: $(SYNTH_OUT)/$(TOP).v FORCE
+	$(call stamp,$@,$(SYNTH_OUT)/$(TOP).v $(RTL) $(SYNTH_LIBERTY),$(SYNTH_VERSION) $(EQUIV_VERSION) $(EQUIV_COMMAND))
+
+$(EQUIV_OUT)/result.txt: $(EQUIV_OUT)/inputs.sha256
+	@echo "equivalence of $(SYNTH_OUT)/$(TOP).v with the rtl in $(EQUIV_OUT)"
+	@$(EQUIV_COMMAND)
+
+# rtl lint
+lint:
+	$(call lint_run,$(TOP),$(RTL),$(MODELS),$(MACROS),$(CLOCK_GATE))
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+-include flow/layout.mk
