@@ -1,0 +1,82 @@
+module fvp_sram_line (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] wmask,
+
+  input  logic        bist_active,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_data,
+  output logic        bist_err
+);
+
+  logic        collar_select;
+  logic        bist_take;
+  logic        macro_ren;
+  logic [6:0]  macro_raddr;
+  logic [63:0] macro_rdata;
+  logic        macro_wen;
+  logic [6:0]  macro_waddr;
+  logic [63:0] macro_wdata;
+  logic [63:0] macro_wmask;
+  logic        compare_pending;
+  logic        expected_bit;
+
+  // local copy of the collar select, placed beside the macro
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collar_select <= 1'b0;
+    end else begin
+      collar_select <= bist_active;
+    end
+  end
+
+  // bist collar
+  assign bist_take = bist_ce & !bist_addr[7];
+  assign macro_ren = collar_select ? (bist_take & !bist_we) : ren;
+  assign macro_raddr = collar_select ? bist_addr[6:0] : raddr;
+  assign macro_wen = collar_select ? (bist_take & bist_we) : wen;
+  assign macro_waddr = collar_select ? bist_addr[6:0] : waddr;
+  assign macro_wdata = collar_select ? {64{bist_data}} : wdata;
+  assign macro_wmask = collar_select ? {64{1'b1}} : wmask;
+
+  fakeregfile_128x64 u_macro (
+    .rclk(clk),
+    .ren_in(macro_ren),
+    .raddr_in(macro_raddr),
+    .rdata_out(macro_rdata),
+    .wclk(clk),
+    .wen_in(macro_wen),
+    .waddr_in(macro_waddr),
+    .wdata_in(macro_wdata),
+    .wmask_in(macro_wmask)
+  );
+
+  // scan bypass
+  assign rdata = test_mode ? macro_wdata : macro_rdata;
+
+  // march compare on the macro's own output
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_pending <= 1'b0;
+      bist_err <= 1'b0;
+    end else begin
+      compare_pending <= collar_select & bist_take & !bist_we;
+      bist_err <= compare_pending & (macro_rdata != {64{expected_bit}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expected_bit <= bist_data;
+  end
+
+endmodule
