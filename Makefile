@@ -30,9 +30,24 @@ CLOCKS = clk_core hclk
 FLOW_SDC = constraints/fvp_flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/fvp_,clocks.sdc collar.sdc ports.sdc crossings.sdc)
 
-.PHONY: all ci synth equiv lint clean FORCE
+.PHONY: all ci model-check bench early synth equiv equiv-place lint clean FORCE
 all: synth equiv
-ci: lint equiv
+ci:
+	@bash scripts/ci_steps.sh model-check bench lint equiv place layout-check equiv-place early
+
+# reference model self-test, and the committed vectors equal to those it writes now
+model-check:
+	python3 model/fvp_model.py --check
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+# sign-off checks of the sources: lock, design and the testbench with its mutants
+bench:
+	signoff run signoff/fvp.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+# sign-off's early checks of the constraints and taps on the placed design
+early: $(BUILD)/layout/4_place.odb
+	signoff run signoff/fvp.toml --early $(BUILD)/layout/4_place.def --out build/signoff/early
 
 # each stage keeps the sha256 sums of its inputs and its command in a stamp file, which is
 # rewritten only when they differ, so a stage is redone when content changes and not on dates.
@@ -70,6 +85,25 @@ $(EQUIV_OUT)/inputs.sha256: $(SYNTH_OUT)/$(TOP).v FORCE
 $(EQUIV_OUT)/result.txt: $(EQUIV_OUT)/inputs.sha256
 	@echo "equivalence of $(SYNTH_OUT)/$(TOP).v with the rtl in $(EQUIV_OUT)"
 	@$(EQUIV_COMMAND)
+
+# equivalence of the placed, scan-inserted netlist with the rtl, in functional mode: scan_en
+# is held low, and the scan outputs, which the rtl ties low, are left out of both sides
+PLACED_EQUIV_OUT = $(BUILD)/equiv_place
+PLACED_NETLIST = $(BUILD)/layout/4_place.v
+PLACED_EQUIV_COMMAND = $(call equiv_run,$(PLACED_EQUIV_OUT),$(TOP),$(RTL),$(SYNTH_LIBERTY),$(PLACED_EQUIV_OUT)/netlist.v,$(SYNTH_OUT)/stages,$(CLOCKS),scan_en: 0,scan_out)
+
+equiv-place: $(PLACED_EQUIV_OUT)/result.txt
+
+$(PLACED_EQUIV_OUT)/netlist.v: $(PLACED_NETLIST) scripts/drop_outputs.py
+	@mkdir -p $(dir $@)
+	python3 scripts/drop_outputs.py $< $@ --ports scan_out
+
+$(PLACED_EQUIV_OUT)/inputs.sha256: $(PLACED_EQUIV_OUT)/netlist.v FORCE
+	$(call stamp,$@,$(PLACED_EQUIV_OUT)/netlist.v $(RTL) $(SYNTH_LIBERTY),$(SYNTH_VERSION) $(EQUIV_VERSION) $(PLACED_EQUIV_COMMAND))
+
+$(PLACED_EQUIV_OUT)/result.txt: $(PLACED_EQUIV_OUT)/inputs.sha256
+	@echo "equivalence of $(PLACED_NETLIST) with the rtl in $(PLACED_EQUIV_OUT)"
+	@$(PLACED_EQUIV_COMMAND)
 
 # rtl lint
 lint:
