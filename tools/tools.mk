@@ -29,10 +29,10 @@ lint_run = $(SYNTH) lint --rules chip --portable --rising-only --top $(1) \
 # equivalence of a netlist with the rtl
 # the checker refuses paths through symbolic links and inputs in its working folder, so it runs in
 # the real folder, with the reference written and the netlist and stages copied into in/ below it
-# $(call equiv_run,WORK_DIR,TOP,RTL,LIBERTY,NETLIST,STAGES,CLOCKS)
+# $(call equiv_run,WORK_DIR,TOP,RTL,LIBERTY,NETLIST,STAGES,CLOCKS[,CONSTANTS,REMOVED_OUTPUTS])
 equiv_run = rm -rf $(1)/in $(1)/result.txt && mkdir -p $(1)/in && \
   cp $(5) $(1)/in/netlist.v && cp -r $(6) $(1)/in/stages && \
-  $(SYNTH) ref --top $(2) $(addprefix --lib ,$(4)) -o $(1)/in/reference.v \
+  $(SYNTH) ref --top $(2) $(addprefix --lib ,$(4)) $(addprefix --remove-port ,$(9)) -o $(1)/in/reference.v \
     --findings $(1)/reference.findings $(3) > $(1)/reference.log 2>&1 \
   || { tail -n 20 $(1)/reference.log; exit 1; }; \
   { echo "input_paths:"; \
@@ -46,6 +46,7 @@ equiv_run = rm -rf $(1)/in $(1)/result.txt && mkdir -p $(1)/in && \
     echo "coarse_cells: true"; \
     echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(7),'$(clock)'))]"; \
     echo "control_rule: off"; \
+    $(if $(8),echo "constants: {$(8)}";) \
     echo "hints: ['in/stages']"; \
     echo "report_json: 'report.json'"; \
     echo "threads: $(EQUIV_THREADS)"; \
