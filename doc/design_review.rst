@@ -1,0 +1,191 @@
+=================
+FVP design review
+=================
+
+The plan was reviewed against the requirements before design work began.
+Each row gives a case that fails under the plan as it stood, its severity,
+the change made (or why none was made), and the bench or flow run that
+shows the case now passes. Rows DR-1 to DR-11 come from the first review
+of the architecture, rows R2-1 to R2-5 from a second reading of the plan,
+and R3-1 from writing the interface specification.
+Severity is blocking (wrong results in normal use), serious (wrong results
+or a lost transfer in a legal corner case, or an unmet target) or minor (a
+budget or estimate wrong without a functional effect).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 32 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - blocking
+     - In the last frame of a stack, the tokens of the final beats of a row
+       need beats that never come, because reads issue only on accepted
+       beats. About five tokens never issue, and the drain fits 20 pixels
+       that miss their last plane.
+     - At the end of a stack the sequencer closes ``pix_tready`` and steps
+       the filter until the last token has issued, and starts the drain
+       after the last write-back. Each token carries its kind.
+     - bench run test=workload (every pixel of the last strip compared,
+       the last beats of output row 7 included)
+   * - DR-2
+     - blocking
+     - At the first edge of reset the sequencer goes idle and closes the
+       unit clock gates, so gated registers never see the synchronous
+       reset. Lane and buffer valid bits keep random values, and
+       ``res_tvalid`` can be unknown or offer a stale beat.
+     - Every clock-gate enable is ORed with its domain's reset, the port
+       registers stay on ungated clocks, and the minimum reset length
+       counts the extra edge.
+     - four-state simulation after reset (no unknown control output),
+       and bench run test=resets (from a random start state)
+   * - DR-3
+     - serious
+     - ``rst_core_n`` falls between two edges while ``pix_tready`` is high.
+       The DMA completes a beat at the next edge, which the input register
+       in reset drops. A START or configuration write while the core is
+       in reset is acknowledged OKAY and lost.
+     - ``pix_tready`` and ``res_tvalid`` are gated by the synchronized
+       reset and fall with the pin. The configuration lives on ``hclk``
+       and travels with each START, and a command while the core is not
+       ready gets ERROR.
+     - bench run test=resets (each reset alone in mid-traffic and in each
+       cycle of a crossing, access in the first cycle after each reset),
+       and bench run test=registers (commands during core reset)
+   * - DR-4
+     - serious
+     - Back-pressure taken when a word is read comes too late. Words
+       already accepted and in the filter must still issue their fit
+       tokens when the buffer is full, and their results are lost.
+     - Credit is reserved when a beat is accepted, counting the tokens in
+       the filter and the lanes and the lag of the ``pix_tready`` register.
+     - bench run test=backpressure (``res_tready`` held low for long spells
+       and toggled at random in the fit pass and the drain)
+   * - DR-5
+     - serious
+     - With an 8-entry result buffer and a credit loop of 10 to 14 cycles,
+       at most 8 reads can issue in 10 cycles, so the fit frame needs at
+       least 3,584 cycles instead of 3,072.
+     - The buffer depth is derived from the loop length plus the
+       reservation threshold, so a fit frame and the drain run at one word
+       a cycle.
+     - bench run test=workload (``bench_frame_cycles`` at most 3,072 and
+       ``bench_stall_cycles`` 0, fit frame included)
+   * - DR-6
+     - serious
+     - A registered ``res_tready`` either offers a beat again in the cycle
+       after the sink took it or halves the result rate.
+     - ``res_tready`` drives the output register's load enable directly,
+       and a registered copy of the handshake pops the buffer.
+     - bench run test=backpressure and test=workload (result beats counted
+       and compared in order, ``res_tready`` held high and toggled)
+   * - DR-7
+     - serious
+     - The color of output pixel (r, c) must be delayed by 512 beats plus
+       the filter latency, but a 512-word ring in 1R1W macros would read
+       and write one address in one cycle.
+     - At most 511 words stay in the macros, and the remaining beats are
+       held in registers.
+     - bench run test=workload (texture of every result, with the macro
+       model stopping on a read and write of one address)
+   * - DR-8
+     - serious
+     - With a ``bist_mode`` pin selecting the collars, a BIST start from
+       software runs against the functional inputs, and a rise in
+       mid-frame loses a write-back and leaves March data in the state.
+     - One BIST-active register, set by the pin or by BIST_START only while
+       the core is idle, selects the collars and closes the stream ports.
+       The timing modes set case analysis on it. The pin is removed.
+     - bench run test=bist (start by pin and by register, start during a
+       stack refused), and bench run test=bist_fault (first failing address
+       reported)
+   * - DR-9
+     - serious
+     - With ``scan_en`` held at 1 in the flow's constraints, the test
+       enable of every clock gate stops the clock in the timer, so the
+       shift paths get no hold repair although sign-off times them.
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free.
+       Only the sign-off modes fix them by case analysis.
+     - sign-off run, shift mode (hold slack at FF not negative)
+   * - DR-10
+     - minor
+     - The flop estimate of 6,600 left out most of the fit lane, result
+       buffer and color registers, so seven chains would exceed 1,000
+       flops.
+     - The estimate is about 9,000 flops. The chain count follows from the
+       first synthesis (12 for now).
+     - own scan check (every chain at most 1,000 flops and balanced),
+       and scan shift simulation through every chain
+   * - DR-11
+     - minor
+     - The example outline of 200 x 300 um asked for a mean logic cell of
+       0.148 um\ :sup:`2`, and at the estimated cell area the middle band
+       could not hold the state update and the color row.
+     - The outline is derived from the cell and macro areas (198 x 297 um
+       at the estimate), and the band heights follow the outline of the
+       first synthesis.
+     - own floorplan check in CI (utilization, keep-out, pin sides, macro
+       orientation), and the layout picture
+   * - R2-1
+     - serious
+     - An AHB transfer sampled at the first edge after ``hresetn`` rises
+       meets a register file still held by its reset synchronizer. It is
+       acknowledged and then lost.
+     - The address-phase registers are cleared by the ``hresetn`` pin
+       sampled on ``hclk``, and ``ahb_hreadyout`` is held low in that data
+       phase until the register file is out of reset. The transfer is then
+       performed.
+     - bench run test=resets (address phase on the first edge after
+       release, read on the first edge after a bus reset)
+   * - R2-2
+     - serious
+     - ABORT was accepted only while the core was ready, which is never the
+       case while there is a stack to abort.
+     - STATUS separates CORE_UP (core out of reset, needed for ABORT) from
+       CORE_READY (core idle and no command in flight, needed for START
+       and BIST_START).
+     - bench run test=registers (abort while stalled by the result sink,
+       abort while the source stalls in mid-frame)
+   * - R2-3
+     - serious
+     - A BIST start after the last frame, while a result beat is offered
+       on ``res_*`` and not yet taken, switches the ports off and withdraws
+       the beat, against AXI4-Stream.
+     - Idle is defined to include the state loop, the fit lanes, the result
+       buffer and the output register, and a BIST start is taken only when
+       idle.
+     - bench run test=bist (starts by pin and by command refused in a
+       stack and in the drain while a result beat waits at the output)
+   * - R2-4
+     - serious
+     - The change of the BIST-active register was timed in no sign-off
+       mode, because each mode fixes it by case analysis. Its paths through
+       the 16 collars to the macro pins were unchecked.
+     - The controller waits 4 cycles after BIST-active rises before the
+       first access and 4 cycles after the last access before it falls.
+       The flow's timing, which sets no case analysis on the register,
+       checks these paths as multicycle paths of 4, and an assertion in
+       the controller checks the quiet cycles.
+     - flow timing run after routing (multicycle paths from BIST-active),
+       and bench run test=bist (assertion)
+   * - R2-5
+     - serious
+     - A second command written right after a first read a CORE_READY that
+       the core had not yet updated, was acknowledged OKAY and then
+       dropped by the busy core.
+     - CORE_READY is cleared on ``hclk`` when a command is accepted, and
+       set again only by status that carries the command's sequence count.
+     - bench run test=registers (START then BIST_START back to back)
+   * - R3-1
+     - serious
+     - A ``bist_start`` pin edge reached the idle core while a START was
+       still crossing. The run started, the START then met a busy core and
+       was dropped although its write had OKAY.
+     - The core keeps a START that meets a run and starts the stack when the
+       run ends. CORE_READY stays 0 meanwhile, and an ABORT withdraws it.
+     - no bench run yet: the case is listed as open in the sign-off pending
+       list

@@ -1,0 +1,236 @@
+=========================
+FVP integration notes
+=========================
+
+The FVP stack processor is one flat hard block with a single instance on
+the chip, between the frame-buffer DMA on its west side and the result DMA
+across the die on its east side. Its north edge abuts the DRAM controller
+and carries no pins. The block is 197.7 x 295.9 um at the architecture's
+estimate of its cell area (the outline of the first synthesis replaces it,
+see *FVP stack processor plan*, section Floorplan) and contains 16 SRAM
+macros. Its ports and registers are specified in *FVP interface*.
+
+
+Pins by edge
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 12 32
+
+   * - Edge
+     - Pins
+     - Count
+     - Placement
+   * - West
+     - ``pix_tdata[95:0]``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``,
+       ``pix_tready``
+     - 100
+     - Along the middle band (y 108 to 213 at 198 x 297 um), on M4.
+   * - East
+     - ``res_tdata[159:0]``, ``res_tvalid``, ``res_tlast``, ``res_tuser``,
+       ``res_tready``
+     - 164
+     - Along the middle band, on M4.
+   * - South
+     - ``ahb_*`` (94), ``clk_core``, ``hclk``, ``rst_core_n``,
+       ``hresetn``, ``test_mode``, ``scan_en``, ``scan_in[11:0]``,
+       ``scan_out[11:0]``, ``bist_start``, ``bist_done``, ``bist_fail``
+     - 127
+     - Along the whole south edge, on M3.
+   * - North
+     - none
+     - 0
+     -
+   * - Supply
+     - ``VDD``, ``VSS``
+     -
+     - M9, over the whole block.
+
+The exact pin order and positions are those of the hand-off LEF. The
+number of scan chains (12 now) is fixed after the first synthesis, and the
+``scan_in`` and ``scan_out`` widths follow it.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Clock
+     - Functional
+     - Shift
+     - Source and use
+   * - ``clk_core``
+     - 1.0 GHz
+     - 100 MHz
+     - The chip's core clock. Datapath, macros, sequencer, memory BIST and
+       the core side of the crossings.
+   * - ``hclk``
+     - 250 MHz
+     - 100 MHz
+     - The AHB fabric clock of the chip, asynchronous to ``clk_core``.
+       Register file and the bus side of the crossings.
+
+The two clocks have no phase relation, and the block needs none. Each
+enters on the south edge and drives its own tree inside the block. The
+insertion delay of each tree at the slow corner is given in the Liberty
+views. Both clocks must run while either reset is asserted. The top must
+not add a clock gate or divider in front of either clock pin.
+
+
+Resets
+======
+
+``rst_core_n`` and ``hresetn`` are active low and independent. Each is
+asserted asynchronously and released through a two-flop synchronizer
+inside the block (bypassed in ``test_mode``). ``hresetn`` must be released
+synchronously to ``hclk``, as AHB-Lite defines it, because it also clears
+the address-phase registers directly. ``rst_core_n`` may be released at
+any time.
+
+The resets may be asserted and released in any order and at any skew. A
+command written before both are released and the core has reported status
+gets ERROR (STATUS.CORE_UP is 0), so software should poll STATUS until
+CORE_UP and CORE_READY are 1 after power-up. Each pin must be low for at
+least 8 ``clk_core`` cycles and 4 ``hclk`` cycles, with both clocks
+running, which is 16 ns at the functional clocks and 80 ns in shift.
+
+A core reset alone stops the stream ports at once (``pix_tready`` and
+``res_tvalid`` fall with the pin) and leaves the macro contents undefined.
+A bus reset alone leaves a stack or BIST run in the core running.
+
+
+Test
+====
+
+``test_mode`` and ``scan_en`` are static in functional use and must be tied
+to 0 by the top there. In ``test_mode`` the reset pins drive the reset
+networks directly and every macro's read data is taken from its write data
+input. Scan chains are balanced, at most 1,000 flops each, and shift at
+100 MHz on both clocks. ``bist_start`` is asynchronous and may come from a
+test controller or a pad. It must stay high, and then low, for at least 2
+``clk_core`` cycles for each rising edge to be seen. A run takes about
+2,570 ``clk_core`` cycles, and ``bist_done`` and ``bist_fail`` hold the
+result until the next start or core reset. The BIST register map is part
+of *FVP interface*, section Registers.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - View
+     - Content
+     - Corners and modes
+   * - GDS
+     - The routed block with the macros' and cells' layouts merged.
+     -
+   * - LEF
+     - Outline, pins with layers and positions, obstructions on M1 to M7,
+       the keep-out for the monitor.
+     -
+   * - Liberty
+     - Timing model of the block at its ports, from the routed design.
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func mode
+   * - Netlist
+     - Scan-inserted, routed netlist, with the macros as cells.
+     -
+   * - SPEF
+     - Parasitics extracted from the final layout.
+     - Maximum RC (with SS) and minimum RC (with FF)
+   * - SDC
+     - Clocks, port delays, drivers and loads, case analysis and the
+       written exceptions.
+     - func, bist, shift
+   * - BIST register map
+     - Macro numbers, instances and the fail registers.
+     - *FVP interface*, section Registers
+
+Every view is built from the repository by its Makefile (see the README).
+
+
+Port budgets
+============
+
+The block meets the port delays below at the slow corner with 5% on-chip
+variation. The top must deliver inputs and take outputs within the time
+outside the block. The delays count from the mean arrival of the clock at
+the block's port registers, so the top balances its own clock against the
+block's insertion delay, which the Liberty views give. In shift mode every
+port is held to 40% of its clock's period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 38
+
+   * - Ports
+     - Outside (in)
+     - Outside (out)
+     - Inside the block
+   * - ``pix_*``
+     - 400 ps
+     - 400 ps
+     - 570 ps in each direction
+   * - ``res_*``
+     - 550 ps
+     - 550 ps
+     - 420 ps in each direction
+   * - ``ahb_*``
+     - 1.8 ns
+     - 2.0 ns
+     - 2.1 ns (in), 1.9 ns (out)
+   * - Test and BIST pins
+     - 40% of the period
+     - 40% of the period
+     - 60% of the period less uncertainty
+
+Inputs are assumed driven by a BUFx4_ASAP7_75t_L and outputs loaded with 5
+fF. Minimum delays are 0 on both sides, so the top's hold check at the
+block's inputs assumes no delay outside. ``res_tready`` reaches the output
+register's load enable without other logic, and ``pix_tready`` and every
+``res_*`` output come straight from registers.
+
+
+Power and IR drop
+=================
+
+The block's static IR limit is 3% of 0.7 V, 21 mV on each rail, measured
+from its M9 supply pins to any cell or macro supply pin. This is the
+block's share of the drop. The drop of the chip's grid and bumps down to
+the block's M9 pins adds to it and belongs to the top's own budget. The
+block's analysis feeds each rail at points on M9 on a 50 um pitch, so the
+top's M9 grid must reach the block at least that densely.
+
+The power at the typical corner is an estimate of 32 mW for the macros
+(3.0 mW for each of the eight 256x256 macros and 1.0 mW for each of the
+eight 128x64 macros) and about 25 mW for the logic, 57 mW in all, about 1
+W/mm\ :sup:`2` over the block. The routed design's figure on the sustained
+workload replaces the logic estimate.
+
+
+Keep-out
+========
+
+The chip's process and temperature monitor is placed by the top in a hole
+of 20 x 20 um with a 2 um halo, centred at 40% of the block's width and 45%
+of its height from its lower-left corner, (79.2, 133.65) um at 198 x 297
+um. The block puts no cells and no wires on M1 to M4 in the 24 x 24 um
+square. Its own signals on M5 to M7 and its power straps on M5 to M9 pass
+over it.
+
+
+Estimates
+=========
+
+The kit's SRAM models are abstract and have a typical view only, so these
+figures are estimates: every timing figure of a path through a macro (with
+10% derate in place of slow and fast views), the macro powers and the IR
+figures that use them, and the Liberty arcs of the block that pass through
+a macro. The outline and band heights rest on the architecture's cell
+estimate until the first synthesis replaces it.

@@ -1,0 +1,1178 @@
+========================
+FVP stack processor plan
+========================
+
+The focus-variation stack processor (FVP) reads a z-stack of strip frames
+from the frame-buffer DMA, keeps for every pixel the plane on which it was
+sharpest, and after the last plane of a strip sends height, texture and
+confidence for each pixel to the result DMA. It is one flat block of about
+50,000 standard cells and 16 SRAM macros in ASAP7, clocked at 1.0 GHz. The
+ports and registers are specified in the document *FVP interface*, and the
+chip-level view in *FVP integration notes*.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Function
+========
+
+A stack holds STRIPS strips (1 to 1,023), and each strip is imaged on
+PLANES planes (1 to 256). The DMA sends one strip frame for each plane of
+strip 0, then one for each plane of strip 1, and so on. A strip frame has 12
+rows of 1,024 pixels: two halo rows above, eight output rows and two halo
+rows below. It arrives as 3,072 beats of four pixels, one beat a cycle.
+
+For every pixel of the eight output rows the block computes a sharpness
+code on each plane, keeps the peak and its neighbours in a 64-bit state
+entry, and fits a parabola through the peak and its neighbours when the
+strip is complete. A strip's results are produced while plane 0 of the next
+strip arrives (the fit pass), and the last strip's results by a drain pass
+after the last frame.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Input
+     - ``fvp_pixel_in``
+     - Registers each beat beside the west pins and drives ``pix_tready``
+       from a register.
+   * - Sequencer
+     - ``fvp_sequencer``
+     - Counts beats, rows, planes and strips, checks the framing, flushes
+       the filter at the end of a stack and runs the drain.
+   * - Line buffers
+     - ``fvp_line_buffer``
+     - Four rows of luma, one row in each 128x64 macro.
+   * - Sharpness
+     - ``fvp_sharpness``
+     - Sum-modified Laplacian over a 5x5 support and the 10-bit log code,
+       four pixels a cycle.
+   * - Color delay
+     - ``fvp_color_delay``
+     - Two rows of RGB565 in four 128x64 macros and a few beats of
+       registers, aligned with the sharpness output.
+   * - State update
+     - ``fvp_state_update``
+     - Read-modify-write of one 256-bit state word a cycle over the eight
+       256x256 macros.
+   * - Fit lanes
+     - ``fvp_fit_lane``
+     - FIT_LANES copies (4 planned, 2 to 4 accepted). One pixel a cycle
+       each.
+   * - Result output
+     - ``fvp_result_out``
+     - Result buffer, credit count and the 160-bit output register.
+   * - Registers
+     - ``fvp_ahb_regs``
+     - AHB-Lite subordinate and register file on ``hclk``.
+   * - Crossings
+     - ``fvp_cdc_handshake``
+     - Commands with their configuration to ``clk_core``, status to
+       ``hclk``.
+   * - Memory BIST
+     - ``fvp_mbist``
+     - March C- over all 16 macros at once.
+   * - Wrappers
+     - ``fvp_sram_state``, ``fvp_sram_line``, ``fvp_clock_gate``,
+       ``fvp_sync``, ``fvp_reset_sync``
+     - Macro with BIST collar and scan bypass, clock gate, synchronizer,
+       reset synchronizer.
+
+
+Data formats
+============
+
+Input beat
+----------
+
+Pixel k (0 to 3) of a beat occupies ``pix_tdata[24k+23:24k]``. Beat column
+c (0 to 255) of a row carries pixels 4c to 4c+3.
+
+.. list-table:: Pixel
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - Luma, unsigned.
+   * - [23:8]
+     - Color, RGB565 (red [23:19], green [18:13], blue [12:8]).
+
+Frame rows 0 and 1 are the halo above, rows 2 to 9 are output rows 0 to 7,
+and rows 10 and 11 are the halo below. ``pix_tlast`` is 1 on beat 3,071 of
+every frame and ``pix_tuser`` on beat 0 of the first frame of a stack.
+
+State word
+----------
+
+The state of output row r (0 to 7) and beat column c (0 to 255) is word
+w = 256r + c. Word w is held in state macro S\ :sub:`w mod 8` at address
+w div 8 (that is 32r + c div 8), so consecutive words fall in consecutive
+macros. A word holds four pixels, pixel k in bits [64k+63:64k].
+
+.. list-table:: State entry of one pixel
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [9:0]
+     - Peak code, the highest code seen so far.
+   * - [19:10]
+     - Below, the code on the plane before the peak plane.
+   * - [29:20]
+     - Above, the code on the plane after the peak plane.
+   * - [39:30]
+     - Last, the code on the most recent plane.
+   * - [47:40]
+     - Peak plane.
+   * - [63:48]
+     - Color at the peak plane, RGB565.
+
+Result beat
+-----------
+
+A result beat carries the four pixels of one word, pixel k in
+``res_tdata[40k+39:40k]``. The beats of a strip leave in word order, w = 0
+to 2,047. ``res_tlast`` is 1 on w = 2,047 of every strip and ``res_tuser``
+on the first result beat of a stack (w = 0 of strip 0).
+
+.. list-table:: Result of one pixel
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - Height, unsigned, in the units of Z_STEP.
+   * - [31:16]
+     - Texture, the color at the peak plane (RGB565).
+   * - [39:32]
+     - Confidence, unsigned, saturated at 255.
+
+
+Sharpness and log code
+======================
+
+Let I(x, y) be the luma of column x (0 to 1,023) and frame row y. A column
+beyond either end repeats the end pixel, so I(-2) = I(-1) = I(0) and
+I(1,025) = I(1,024) = I(1,023). The modified Laplacian is
+
+   ML(x, y) = \|2I(x, y) - I(x-1, y) - I(x+1, y)\| + \|2I(x, y) - I(x, y-1) - I(x, y+1)\|
+
+and the sharpness of output row r is the sum over the 3x3 neighbourhood,
+
+   SML(x, r) = sum of ML(x+dx, r+2+dy) over dx, dy in {-1, 0, 1}.
+
+The support is therefore frame rows r to r+4 and columns x-2 to x+2. ML is
+at most 1,020, so SML is at most 9,180 and fits 14 bits.
+
+SML is compressed to a 10-bit code. SML = 0 gives code 0. Otherwise e is
+the position of the leading one (0 to 13) and m the six bits below it,
+zero-filled below bit 0: m = (SML >> (e-6)) & 63 for e >= 6 and
+m = (SML << (6-e)) & 63 for e < 6. The code is 64e + m. The code never
+decreases as SML grows, so the comparison of codes in the state update
+orders planes as SML would, to within the six-bit mantissa.
+
+.. list-table:: Log code examples
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - SML
+     - e
+     - m
+     - Code
+   * - 0
+     - (none)
+     - (none)
+     - 0
+   * - 1
+     - 0
+     - 0
+     - 0
+   * - 3
+     - 1
+     - 32
+     - 96
+   * - 100
+     - 6
+     - 36
+     - 420
+   * - 9,180
+     - 13
+     - 7
+     - 839, the highest code that the filter produces
+
+The format holds codes up to 64 x 13 + 63 = 895. Note that SML = 1 and
+SML = 0 share code 0.
+
+
+State update
+============
+
+Each token carries the word w, the four codes s, the four colors, and the
+plane q. The state of one pixel is updated as follows.
+
+.. list-table:: State update of one pixel
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition
+     - New state
+   * - q = 0 (fresh)
+     - peak = s, below = 0, above = 0, last = s, plane = 0, color = new
+       color.
+   * - q > 0 and s > peak
+     - below = last, peak = s, above = 0, plane = q, color = new color,
+       last = s.
+   * - q > 0 and s <= peak
+     - above = s if plane = q-1, last = s. The other fields are unchanged.
+
+The comparison is strict, so the first of several equal maxima is kept.
+Two properties follow and the fit relies on them. For a peak plane p > 0,
+below is the code of plane p-1 and is smaller than peak. For p < PLANES-1,
+above is the code of plane p+1 and is at most peak.
+
+
+Fit
+===
+
+The fit of one pixel takes b = peak, a = below, c = above, p = peak plane
+and P = PLANES. It places the vertex of the parabola through (p-1, a),
+(p, b) and (p+1, c) at p + d, where d = (c - a) / (2(2b - a - c)) planes,
+and computes it in 1/64 of a plane.
+
+1. If p = 0 or p = P-1, then d64 = 0 and the confidence is 0.
+2. Otherwise D = 2b - a - c. If D = 0, then d64 = 0 and the confidence is
+   0.
+3. Otherwise n = 32(c - a) and d64 = sign(n) x floor(\|n\| / D), which
+   truncates toward zero. The confidence is min(D, 255).
+4. pos = 64p + d64, and height = (pos x Z_STEP) >> 14. The texture is the
+   color at the peak plane.
+
+Z_STEP is unsigned 8.8, in height units per plane. The product pos x
+Z_STEP is in units of 2\ :sup:`-14` of a height unit, so the shift gives
+whole units, truncated.
+
+Ranges
+------
+
+Because a < b and c <= b for an interior peak, D >= 1 and \|c - a\| <= D,
+so d64 lies in -32 to +32 (half a plane either way). d64 = +32 exactly when
+the plane above equals the peak. d64 = -32 would need the plane below to
+equal the peak, which the strict comparison excludes, so the values that
+occur are -31 to +32. pos is never negative (the least interior value is
+64 - 31 = 33) and is at most 16,320 (p = 255 on the last plane of a
+256-plane stack), so it fits 14 bits. D is at most 2 x 839 = 1,678 and
+needs 11 bits before saturation. The product pos x Z_STEP is below
+2\ :sup:`30`, so the height never exceeds 65,279 and never overflows its
+16 bits.
+
+.. list-table:: Edge cases of the fit
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Outcome
+     - Reason
+   * - Peak on the first plane (p = 0)
+     - d64 = 0, confidence 0, height 0.
+     - No plane below.
+   * - Peak on the last plane (p = P-1)
+     - d64 = 0, confidence 0, height = (64p x Z_STEP) >> 14.
+     - No plane above.
+   * - Flat curve (every plane gives the same code)
+     - As a peak on the first plane.
+     - The strict comparison keeps plane 0.
+   * - D = 0 with an interior peak
+     - d64 = 0, confidence 0.
+     - Cannot occur from a stack (D >= 1 for an interior peak). Only a
+       corrupted state word can reach it, and D <= 0 is treated alike.
+   * - D > 255
+     - Confidence 255.
+     - Saturation to 8 bits.
+   * - c = b (the plane above equals the peak)
+     - d64 = +32.
+     - The vertex lies halfway to the next plane.
+   * - PLANES = 1
+     - Every pixel has p = 0 = P-1, so d64 = 0, confidence 0, height 0,
+       texture = color of the only plane.
+     - Rule 1.
+   * - PLANES = 256
+     - Peak plane 0 to 255 fits the 8-bit field. pos is at most 16,320.
+     - PLANES-1 is held in 8 bits.
+   * - Z_STEP = 0
+     - Height 0 for every pixel.
+     - (none)
+
+The fit lane computes d64 as a restoring division of 32\|c - a\| by D, two
+quotient bits a stage, and folds the quotient's top bit (the value 32)
+into the position before the division, because it is set only when
+\|c - a\| = D. The product with Z_STEP is formed in partial products
+beside the division.
+
+
+Sequencing
+==========
+
+Tokens
+------
+
+A beat of frame rows 4 to 11 produces one token, for the word of output
+row (frame row - 4) in the same column, because the sharpness of output
+row r needs frame rows up to r + 4. Tokens leave the filter in word order.
+The filter steps only on an accepted beat or on a flush step, and each step
+issues at most one token, F steps after the beat that it belongs to.
+
+.. list-table:: Token kinds
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Frame
+     - Reads old state
+     - Writes state
+     - Fit
+   * - Plane 0 of strip 0
+     - no
+     - fresh
+     - no
+   * - Plane 0 of strip s > 0 (fit frame)
+     - yes
+     - fresh
+     - old state to the lanes
+   * - Other planes
+     - yes
+     - updated
+     - no
+   * - Drain (no frame)
+     - yes
+     - no
+     - old state to the lanes
+
+State loop
+----------
+
+The state update is a free-running pipeline. A token's read issues in the
+cycle in which the token is presented (cycle t), and its write-back reaches
+the macro in cycle t + L, with L fixed whatever the input does. Reads issue
+at most one a cycle and in word order, so two reads of one macro are at
+least 8 cycles apart. With 0 < L < 8 a macro never sees a read and a
+write-back in one cycle, and the write slot of a word stays inside the
+8-cycle rotation of its macro. The next read of the same word comes one
+frame later (3,072 cycles at the least), so the loop needs no bypass.
+
+The figures of the loop are listed under Pipeline figures below.
+
+Frame ends and the stack-end flush
+----------------------------------
+
+The sharpness of the last columns of a row needs later beats, so the last F
+tokens of a frame issue only on the next F steps. When another frame
+follows, its first beats (halo rows, which issue no token of their own)
+step the filter and push those tokens out. After the last beat of a stack
+no beat follows, so the sequencer holds ``pix_tready`` low and makes F
+flush steps, one a cycle (with FIT_LANES < 4, every other cycle). It then
+waits W cycles for the last write-back to land, then issues the drain.
+
+Fit pass and drain
+------------------
+
+In plane 0 of every strip after the first, each token reads the old word,
+sends it to the fit lanes and writes the fresh state in the same slot. With
+four lanes one word is fitted a cycle. With two lanes a fit token can issue
+only every other cycle, so in the rows that issue fit tokens the sequencer
+accepts a beat only every other cycle. That frame then takes 1,024 + 2 x
+2,048 = 5,120 cycles against 3,072.
+
+After the last frame of a stack (after the flush and the wait of W cycles)
+the sequencer issues 2,048 drain tokens in word order, one a cycle (every
+other cycle with two lanes) and only while the result buffer has room. A
+drain token reads and fits and writes nothing. When the last drain token
+has issued, the sequencer waits until the state loop, the lanes, the result
+buffer and the output register are empty, and is then idle.
+
+Back-pressure and credit
+------------------------
+
+``pix_tready`` is the only means of holding the input, and a result cannot
+be held inside the state loop, so credit for a result is taken when the
+beat that will produce it is accepted. The sequencer pulses ``fit_reserve``
+for each accepted beat of rows 4 to 11 of a fit frame and for each drain
+token. The result output keeps the count of reserved results that have not
+yet left on ``res_*``. Its registered flag ``fit_room`` is high while at
+least 4 more reservations fit in the buffer of RESULT_DEPTH entries. In the
+rows of a fit frame that reserve (and from column 254 of row 3 on, because
+of the register lag), ``pix_tready`` rises only while ``fit_room`` is high,
+and a drain token issues only while it is high.
+
+Count of reservations in flight. A beat accepted at edge e is in the count
+after edge e + 1, and ``fit_room`` after that edge reflects it. The
+decision to raise ``pix_tready`` for the beat accepted at edge e + 3 is made
+in the cycle after edge e + 1, when beats accepted at edges e + 1 and e + 2
+are not yet counted. At most three reservations are therefore outside the
+count when ``fit_room`` is read, and a threshold of 4 leaves one entry
+spare. A drain token is outside the count for at most two cycles.
+
+Loop length and buffer depth. With ``res_tready`` high the count holds
+every result from its reservation until its beat leaves, which takes T
+cycles, so T reservations are outstanding at one a cycle. The buffer runs
+the fit frame and the drain without a stall when T + 4 <= RESULT_DEPTH.
+
+.. list-table:: Credit loop, from a beat accepted at edge e
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Stage
+     - Cycles
+     - Ends at
+   * - Beat registered, reservation counted
+     - 1
+     - e + 1
+   * - Filter latency F = 4 steps, token register loaded
+     - 4
+     - e + 5
+   * - Read issued in the token's cycle, old word registered for the lanes
+     - 2
+     - e + 7
+   * - Fit lanes (5 with 2 or 3 lanes)
+     - 4
+     - e + 11
+   * - Result written into the buffer
+     - 1
+     - e + 12
+   * - Output register loaded
+     - 1
+     - e + 13
+   * - Handshake at ``res_*``, reservation released
+     - 1
+     - e + 14
+
+The beat's result thus leaves 14 cycles after the beat, and its
+reservation is in the count from edge e + 1 to edge e + 14, so T = 13
+reservations are outstanding at one a cycle. T + 4 = 17 entries are
+needed, and the buffer has RESULT_DEPTH = 17 entries. The margin is
+therefore zero, and a stage added anywhere in the loop needs one more
+buffer entry.
+With two lanes a fit token comes every other cycle and the lanes take 5
+cycles, so about 7 reservations are outstanding.
+
+With ``res_tready`` low the count stops falling, ``fit_room`` falls and
+``pix_tready`` stays low in the reserving rows until results leave. No
+token is lost and none is repeated. The rows and frames that reserve
+nothing (halo rows, other planes) go on at one beat a cycle.
+
+Abort
+-----
+
+ABORT is accepted whenever the core is out of reset. The sequencer stops
+accepting beats and issuing tokens in the cycle in which the command
+arrives, tokens already issued complete and their results leave normally,
+and then the core is idle. Filter contents are discarded, and the state
+contents are undefined until the next stack has written them. A run of the
+memory BIST is not stopped by ABORT.
+
+Idle
+----
+
+The core is idle when the sequencer is idle, the state loop, the fit lanes,
+the result buffer and the output register are empty, and the BIST is not
+active. A stack start and a BIST start are taken only when the core is
+idle. This definition keeps a BIST start from withdrawing a result beat
+that is already offered on ``res_*``.
+
+Pipeline figures
+----------------
+
+.. list-table:: Figures read from the RTL
+   :header-rows: 1
+   :widths: 55 15 30
+
+   * - Figure
+     - Symbol
+     - Value
+   * - Write-back latency of the state loop (at most 5)
+     - L
+     - 3 cycles
+   * - Read issue to the old word at the fit lanes
+     -
+     - 2 cycles
+   * - Filter latency, from a beat's step to its token's step
+     - F
+     - 4 steps
+   * - Flush after the last beat of a stack
+     -
+     - F = 4 steps, 4 cycles (8 with two lanes)
+   * - Wait after the flush for the last write-back
+     - W
+     - 8 cycles
+   * - Fit lane latency
+     -
+     - 4 cycles (5 with 2 or 3 lanes)
+   * - Credit loop, reservation counted to released
+     - T
+     - 13 cycles
+   * - Result buffer depth
+     - RESULT_DEPTH
+     - 17 entries
+   * - Reservation threshold of ``fit_room``
+     -
+     - 4
+   * - Wait after the last drain token before the empty check
+     -
+     - 4 cycles
+
+The cycles of a stack with four lanes and ``res_tready`` high are
+STRIPS x PLANES x 3,072 for the frames, then F flush steps, W cycles of
+wait, 2,048 drain cycles and the time to empty the pipeline. The sustained
+workload of two strips of six frames takes 12 x 3,072 = 36,864 cycles for
+its frames, and every frame, fit frames included, takes 3,072 cycles.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - func, bist
+     - shift
+     - Drives
+   * - ``clk_core``
+     - 1.0 ns
+     - 10 ns
+     - Datapath, macros, sequencer, BIST controller, core side of the
+       crossings.
+   * - ``hclk``
+     - 4.0 ns
+     - 10 ns
+     - Register file and the bus side of the crossings.
+
+The two clocks are asynchronous. The only paths between them are the
+request and acknowledge toggles of the two handshake crossings, the data
+that they hold stable, and each reset pin into the other domain's
+synchronizer. Each such path is bounded to one ``clk_core`` period without
+clock latency, and has no hold check, because the handshake decides when
+the data are taken. Setup uncertainty is 30 ps on ``clk_core`` and 100
+ps on ``hclk``, hold uncertainty 10 ps on both, in every mode. Setup is
+timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation on cells and nets and 10% on the macros, whose timing views are
+typical only. The slew at every register's clock pin is at most 60 ps at
+the typical corner (the specification's limit for ASAP7).
+
+Clock trees
+-----------
+
+Each clock has one tree from its south pin, built at the slow corner for a
+slew of at most 45 ps and a skew of at most 40 ps. The macro clock pins
+are not given a tree of their own. Each joins the nearest leaf net of the
+register tree, so a macro is clocked with the registers that drive it and
+its inputs need little hold repair. Port budgets count from the mean
+arrival of the clock at the registers, so the skew bound also bounds the
+offset of each port register.
+
+Clock gating
+------------
+
+Clocks are gated by unit through ``fvp_clock_gate``, which wraps the kit's
+integrated clock gate with its test enable on ``scan_en``. The sharpness
+filter, the state update pipeline, each fit lane, the result buffer, the
+BIST controller and the register file have their own gate. The port
+registers (input register, output register, AHB interface) and the macros
+stay on the ungated clock. Every gate's enable is ORed with its domain's
+reset, so gated registers see clock edges while reset is asserted.
+Synthesis adds register-level clock gates behind the unit gates, most of
+them in the result buffer, whose 17 entries would otherwise need a
+feedback mux on every bit. The scan stage connects their test enables to
+``scan_en``.
+
+
+Resets
+======
+
+Each domain has a reset synchronizer with asynchronous assertion and
+synchronous release, bypassed by the pin in ``test_mode``. Every other
+register that controls anything is reset synchronously from it. Data
+registers that are always written before they are read have no reset. Each
+reset is also synchronized into the other domain, where it clears only that
+side's crossing logic.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Part
+     - ``rst_core_n`` low, ``hresetn`` high
+     - ``hresetn`` low, ``rst_core_n`` high
+   * - Sequencer, datapath, result buffer
+     - Return to idle. A stack in progress is lost.
+     - Continue. A stack in progress runs to its end.
+   * - BIST controller
+     - Returns to idle. ``bist_done`` and ``bist_fail`` go low.
+     - A run in progress continues.
+   * - Macro contents
+     - Undefined.
+     - Kept.
+   * - Stream ports
+     - ``pix_tready`` and ``res_tvalid`` fall at once, with the pin.
+     - Unaffected.
+   * - Register file
+     - Stays up. CORE_UP reads 0 and commands get ERROR until the core is
+       out of reset and has sent status.
+     - Returns to its reset values. ``ahb_hreadyout`` is high while
+       ``hresetn`` is low.
+   * - Crossings
+     - Both sides cleared.
+     - Both sides cleared. A command in flight is lost.
+
+Minimum length. A reset pin must be held low for at least 8 ``clk_core``
+cycles and 4 ``hclk`` cycles with both clocks running, whichever is longer,
+which is 16 ns at the functional clocks and 80 ns in shift. The synchronizer
+output falls with the pin. Because every clock-gate enable is ORed with the
+reset, each gate passes the first rising edge that follows that fall by
+more than its setup time, and that edge clears every reset register of the
+domain. The crossing on the other clock is cleared in the same way by the
+other domain's copy of the pin. The deepest chain thus needs two edges of
+each clock (the first may come too soon after the fall), and the specified
+length leaves a margin of four times that on ``clk_core`` and twice on
+``hclk``. After release, a
+domain leaves reset two edges later (the synchronizer), and the core is
+reported up on the bus once its first status has crossed.
+
+
+Modes
+=====
+
+.. list-table:: Modes and case analysis
+   :header-rows: 1
+   :widths: 12 14 14 14 14 32
+
+   * - Mode
+     - ``clk_core``
+     - ``hclk``
+     - ``test_mode``
+     - ``scan_en``
+     - BIST-active register
+   * - func
+     - 1.0 ns
+     - 4.0 ns
+     - 0
+     - 0
+     - 0
+   * - bist
+     - 1.0 ns
+     - 4.0 ns
+     - 0
+     - 0
+     - 1
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+     - not set
+
+The BIST-active signal is the register ``bist_active`` of the BIST
+controller. The line buffer and color delay wrappers select their collars
+from a registered local copy of it, so its case analysis is set on the
+outputs of that register and of the eight copies. The
+flow's own constraints leave ``scan_en``, ``test_mode`` and
+``bist_active`` free, because a clock gate whose test enable is held at 1
+passes no clock in the timer and the shift paths would then get no hold
+repair. Only the sign-off modes hold them by case analysis.
+
+BIST-active settling
+--------------------
+
+The BIST-active register and its local copies select the collars of all
+16 macros, a mux on every macro input (about 3,300 loads). In the func and
+bist modes they are constants, so their switching is timed in neither. The controller therefore
+waits 4 cycles after BIST-active rises before the first March access, and
+after the last access waits 4 cycles before it falls. While it switches,
+both the functional and the March enables of every macro are 0, so no
+access can be taken. The first access reaches the macros 5 edges after the
+register rises and 4 after its local copies. The paths from the register
+and its copies through the collars to the macro pins are therefore
+multicycle paths of 4 cycles for setup (3 for hold), checked by the flow's
+timing, which has no case analysis on them. An assertion in the BIST controller checks that the register is
+stable for the 4 cycles around every access.
+
+
+Test
+====
+
+Scan
+----
+
+Every flop except the reset synchronizers' is a scan flop after the scan
+stage. There are SCAN_CHAINS = 12 chains for now (the first synthesis fixes
+the number), balanced and at most 1,000 flops each, stitched by placement.
+A chain stays in one clock domain or changes domain through a lockup latch.
+At the architecture's estimate of about 9,000 flops, twelve chains hold
+about 750 flops each. The scan ports ``scan_in`` and ``scan_out`` exist in
+the RTL (outputs tied to 0) and the scan stage rewires them.
+
+Scan bypass
+-----------
+
+In ``test_mode`` every wrapper drives its read data from the macro's write
+data input instead of the macro, so the logic behind each macro is
+observable and controllable without a macro model. Read data, the bypass
+mux, the bank select, the pair OR and the final OR of the state bank mux
+reach a register in one cycle.
+
+Memory BIST
+-----------
+
+One controller on ``clk_core`` drives a common bus to all 16 wrappers. A
+run is started by a rising edge of the ``bist_start`` pin (synchronized by
+two flops) or by the BIST_START bit, only while the core is idle. March C-
+runs on every macro at once, one operation a cycle:
+
+   up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+over addresses 0 to 255. A 128-word macro takes only the accesses whose
+address bit 7 is 0. A write drives the data bit to every bit of the word
+with every mask bit set. For a read, each wrapper compares its macro's read
+data (not the bypass) with the expected bit and returns a registered
+mismatch flag two cycles after the read. The controller keeps the first
+failing address of each macro.
+
+.. list-table:: BIST run length
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cycles
+   * - Pin synchronizer, beyond the command path (pin start only)
+     - 1
+   * - Start seen to BIST-active high
+     - 1
+   * - Quiet cycles before the first access
+     - 4
+   * - March C-, 10 operations per address x 256 addresses
+     - 2,560
+   * - Quiet cycles after the last access, then BIST-active low and
+       ``bist_done`` high
+     - 4
+   * - From the command's arrival at the core
+     - 2,569
+   * - From the first edge that samples the pin high
+     - 2,570
+
+The last read's mismatch flag (two cycles) is taken within the final 4
+cycles. A run takes about 2,570 cycles against the specification's limit
+of under 40,000. The bench measures it as ``bench_bist_cycles``.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle 1.5 times as tall as it is wide, with area
+A = (standard cells + macros) / 0.52. The macros take 8 x 33.25 x 84 =
+22,344 um\ :sup:`2` (state) and 8 x 8.36 x 33.6 = 2,247 um\ :sup:`2` (line
+buffers and color delay), 24,591 um\ :sup:`2` in all. The width is
+W = sqrt(A / 1.5) rounded to the placement site (0.054 um), and the height
+is 1.5 sqrt(A / 1.5) rounded to a multiple of 2.16 um, which is a whole
+number of rows (0.27 um) and of M4 tracks (0.048 um), so that the north
+macros sit flush with the edge with their pins on tracks.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Architecture estimate
+     - First synthesis
+   * - Standard cells
+     - 38,600 cells, 5,900 um\ :sup:`2`
+     - 25,401 cells, 3,959 um\ :sup:`2`
+   * - Macros
+     - 24,591 um\ :sup:`2`
+     - 24,591 um\ :sup:`2`
+   * - Area A at 52%
+     - 58,637 um\ :sup:`2`
+     - 54,904 um\ :sup:`2`
+   * - Width W
+     - 197.7 um
+     - 191.322 um
+   * - Height H
+     - 295.9 um
+     - 287.280 um
+   * - Middle band
+     - 104.0 um
+     - 96.096 um
+
+Each 1,000 um\ :sup:`2` of standard cells adds 1,923 um\ :sup:`2` of
+outline, about 3.2 um of width and 4.9 um of height. At the requirement's
+50,000 cells with the estimate's mean cell of 0.153 um\ :sup:`2`, the
+outline would be about 203 x 305 um. The positions below are given for the
+architecture's example of 198 x 297 um, and follow the rules in the second
+column for any other outline.
+
+Regions
+-------
+
+All positions are from the lower-left corner. Vertical positions scale
+with the height and are rounded down to the M4 pitch, and the columns of
+the macro rows are fixed from x = 2.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 16 42 20 22
+
+   * - Region
+     - Rule
+     - At 198 x 297 um
+     - Contents
+   * - North row
+     - Flush with the north edge.
+     - y 213 to 297, x 2 to 175
+     - S4, channel A, S5, S6, channel B, S7.
+   * - South row
+     - Lower edge at 24/297 of the height.
+     - y 24 to 108, x 2 to 175
+     - S0 to S3 below S4 to S7.
+   * - South band
+     - Below the south row.
+     - y 0 to 24
+     - Register file, crossings, BIST controller, reset synchronizers,
+       south pins.
+   * - Middle band
+     - Between the two rows.
+     - y 108 to 213
+     - Front end, color delay, state update, back end.
+   * - Front end
+     - West of channel A. Line macros from 125/297 of the height.
+     - x 2 to 35
+     - Input register, sequencer, line buffers at y 125 to 192.2,
+       sharpness.
+   * - Color delay
+     - 2 um below the north row, centred between the channel mouths.
+     - x 57.8 to 119.2, y 177.4 to 211
+     - Four color macros in two facing pairs.
+   * - State update
+     - Between the mouths of channels A and B, below the color row.
+     - x 55 to 122, y 108 to 177
+     - Token pipeline, write registers, final OR of the bank mux.
+   * - Keep-out
+     - Centre at (0.40 W, 0.45 H).
+     - centre (79.2, 133.65)
+     - The chip's process and temperature monitor.
+   * - Back end
+     - East of channel B.
+     - x 142 to 198, y 108 to 213
+     - Fit lanes, result buffer, output register, east pins.
+
+.. list-table:: Macro placement at 198 x 297 um
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Macros
+     - Lower-left corners (um)
+     - Orientation
+     - Pins face
+   * - S4, S0
+     - (2, 213), (2, 24)
+     - MY
+     - channel A
+   * - S5, S1
+     - (55.25, 213), (55.25, 24)
+     - R0
+     - channel A
+   * - S6, S2
+     - (88.5, 213), (88.5, 24)
+     - MY
+     - channel B
+   * - S7, S3
+     - (141.75, 213), (141.75, 24)
+     - R0
+     - channel B
+   * - L0, L1
+     - (2, 125), (24.36, 125)
+     - MY, R0
+     - their 14 um channel
+   * - L2, L3
+     - (2, 158.6), (24.36, 158.6)
+     - MY, R0
+     - their 14 um channel
+   * - C0, C1
+     - (57.78, 177.4), (80.14, 177.4)
+     - MY, R0
+     - their 14 um channel
+   * - C2, C3
+     - (88.5, 177.4), (110.86, 177.4)
+     - MY, R0
+     - their 14 um channel
+
+The pins of every macro lie on M4 along one side edge, the west edge in R0
+and the east edge in MY. On a state macro the read data take the lowest 37
+um of the 84 um edge, the write data the next 37 um, and address and
+control the top 8 um. The two macros of a pair face a 20 um channel that
+holds both collars, both bypasses and the pair OR of the read data. In the
+north row the read data lie at the channel mouth, next to the middle band.
+In the south row they lie at the far end of the channel, up to 84 um from
+its mouth, and the address and control pins lie at the mouth.
+
+A channel carries 256 read bits (after the pair OR), the 256-bit write bus
+that all eight state macros share, the address, two enables for each
+macro, the BIST bus and two mismatch flags, about 550 signals. In 20 um
+there are 555 vertical tracks on M3, 416 on M5 and 312 on M7, 1,283 in all,
+so the channel uses about 43% of its vertical tracks. The buses of the
+north row run down beside the color row (x 35 to 55 and x 122 to 142) into
+the state update region, and those of the south row run up into it. With
+the read register of the state update near (88, 160) um, each of the four
+channel mouths is about 96 um of wire away from it.
+
+Keep-out
+--------
+
+The chip's process and temperature monitor is 20 x 20 um, with a halo of 2
+um. Its centre is at 40% of the width and 45% of the height, (79.2, 133.65)
+um for the example outline, so the blocked square runs from (67.2, 121.65)
+to (91.2, 145.65). It holds a placement blockage and routing obstructions
+on M1 to M4, all 24 x 24 um, and the rows that cross it are cut at its
+edges. It lies in the state update region between the mouths of channels A
+and B, so the read and write buses pass around it on M1 to M4 or over it on
+M5 to M7. The M1 and M2 rails stop at its edge, and the M5 to M9 straps
+cross it.
+
+Pins
+----
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 12 38 12 38
+
+   * - Edge
+     - Pins
+     - Count
+     - Place
+   * - West
+     - ``pix_*``
+     - 100
+     - Along the middle band, about 1.05 um apart, on M4.
+   * - East
+     - ``res_*``
+     - 164
+     - Along the middle band, about 0.64 um apart, on M4.
+   * - South
+     - ``ahb_*`` (94), clocks, resets, ``test_mode``, ``scan_en``,
+       ``scan_*`` (24), ``bist_*`` (3)
+     - 127
+     - Along the whole edge, about 1.5 um apart, on M3.
+   * - North
+     - none
+     - 0
+     - It abuts the DRAM controller.
+
+``pix_tdata`` and ``res_tdata`` are placed in bit order, and no pin lies
+within 2 um of a corner. The supply pins are on M9.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6
+straps over the core (0.12 and 0.288 um wide, each net every 5.4 um), M7
+straps (0.544 um, every 21.6 um) that bridge to the chip grid, and the chip
+grid on M8 and M9 (1.6 um, every 25 um), with the block's supply pins on
+M9. Over each macro, M5 straps every 2.7 um reach its M4 supply pins. Well
+taps are placed every 25 um, within the kit's 30 um. The static analysis
+feeds each rail at points on M9 on a 50 um pitch, which stand for the
+chip's bumps. Signals route on M1 to M7 only.
+
+The specification's limit is 3% of 0.7 V, 21 mV on each rail, measured from
+the M9 supply pins. The power used for the analysis is 3.0 mW for each
+256x256 macro and 1.0 mW for each 128x64 macro (32 mW in all, estimates
+from the abstract SRAM models) and about 25 mW for the logic at the typical
+corner (an estimate until the workload's activity is annotated), so 57 mW
+over 0.059 mm\ :sup:`2`, about 1 W/mm\ :sup:`2` or 1.4 A/mm\ :sup:`2`.
+
+.. list-table:: IR budget for each rail (estimates at 2 A/mm\ :sup:`2`)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Budget
+     - Estimate
+   * - M1 and M2 rails between M5 straps 5.4 um apart
+     - 3 mV
+     - 0.1 mV
+   * - M5 straps between M6 straps, M6 straps between M7 straps
+     - 4 mV
+     - 1.0 mV
+   * - M7 straps between M8 straps
+     - 5 mV
+     - 2.5 mV
+   * - M8 and M9 grid to the supply points, and the via stacks
+     - 7 mV
+     - from the sign-off analysis
+   * - Margin
+     - 2 mV
+     -
+
+A strap or rail fed at both ends P apart, carrying i per unit length with
+resistance r per unit length, drops i r P\ :sup:`2` / 8. For the M1 and M2
+rails in parallel (r about 28 ohm/um) serving half-rows of 0.54 um at 2
+A/mm\ :sup:`2` (i about 1.1 uA/um), 3 mV would allow P up to 28 um, and the
+grid's 5.4 um gives 0.1 mV. The M6 straps (1.3 ohm/um, 11 uA/um) fed every
+21.6 um drop 0.8 mV, and the M7 straps (0.74 ohm/um, 43 uA/um) fed every
+25 um drop 2.5 mV. Each M7 to M8 crossing carries about 1.1 mA, so the via
+arrays there hold several cuts. A 256x256 macro draws about 4.3 mA, 1.5
+A/mm\ :sup:`2` over its area, within the density used here, so the macros
+are not hot spots in the estimate. The sign-off IR analysis uses the
+workload's activity for the logic and the macro powers above.
+
+Vt mix
+------
+
+Synthesis maps to LVT and SLVT cells and uses no RVT. Registers and clock
+gates are LVT. LVT is unrestricted, and SLVT cells are at most 28% of the
+cells (the specification's limit). The paths expected to need SLVT are the
+state read path, the fit lanes and the sharpness adders.
+
+
+Budgets
+=======
+
+Timing
+------
+
+All budgets are at the slow corner for ``clk_core`` at 1.0 ns less 30 ps
+of uncertainty, so 970 ps for a register to register path. Port budgets
+count from the mean arrival of the port's clock at the block's registers,
+so the insertion delay of the tree is not part of them, but a port
+register's offset from that mean is. Figures that include a macro rest on
+its typical-only model and are estimates.
+
+.. list-table:: Timing budgets
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Path
+     - Parts
+     - Budget
+   * - State read (estimate)
+     - Macro clock to output 218 ps + 10% = 240, bypass mux, bank select
+       and pair OR 60, up to 84 um in the channel (south row) and about 96
+       um to the state update register (180 um of buffered wire, 180 ps),
+       final OR and setup 60.
+     - 540 of 970 ps
+   * - State write (estimate)
+     - Register 50, about 96 um to the channel and up to 84 um along it
+       (180), fanout of the shared write bus to the eight macros and the
+       collar mux 40, macro setup 50 ps + 10% = 55.
+     - about 330 of 970 ps
+   * - Fit lane stage
+     - Two restoring quotient bits (two 11-bit subtracts and muxes) or a
+       partial product and its sum.
+     - under 800 ps
+   * - ``pix_*`` inputs
+     - 400 ps outside, then wire to a register beside the pin and its
+       setup.
+     - 570 ps
+   * - ``pix_tready``
+     - Register, reset AND, wire to the pin, then 400 ps outside.
+     - 570 ps
+   * - ``res_*`` outputs
+     - Register beside the pin, buffer and wire to the pin, then 550 ps
+       outside.
+     - 420 ps
+   * - ``res_tready``
+     - 550 ps outside, then a buffer tree to the load enable of the 163
+       output register bits and their setup.
+     - 420 ps
+   * - ``ahb_*`` inputs
+     - 1.8 ns outside, then address decode to the address-phase registers
+       (``hclk``, 4.0 ns less 100 ps).
+     - 2,100 ps
+   * - ``ahb_*`` outputs
+     - Register or read mux, wire, then 2.0 ns outside.
+     - 1,900 ps
+   * - Test and BIST pins
+     - 40% of the period outside on their clock.
+     - 570 ps at 1.0 ns, 5,900 to 5,970 ps at 10 ns
+   * - Credit loop
+     - Reservation to result leaving, against the buffer depth.
+     - T + 4 <= RESULT_DEPTH
+
+The read path's 180 um of wire exceeds the 150 um that the architecture
+allowed and still leaves 430 ps. The macro's hold time of 50 ps (plus
+10%) at every corner calls for hold repair on the short paths from the
+collar to the macro, which the macro clock pins on the register tree keep
+small. With a minimum input delay of 0, the hold check at an input register
+asks for a pin path longer than that register's offset from the mean
+arrival plus its hold time, which the tree's skew bound of 40 ps keeps
+small.
+
+Size
+----
+
+.. list-table:: Size (architecture estimate, checked at the first synthesis)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells
+     - Flops
+   * - Input, sequencer, line buffer and color control, color registers
+     - 2,000
+     - 800
+   * - Sharpness
+     - 3,500
+     - 800
+   * - State update with bank mux
+     - 5,000
+     - 2,100
+   * - 16 macro wrappers
+     - 10,300
+     - 300
+   * - Fit lanes, 4 x 3,000
+     - 12,000
+     - 1,500
+   * - Result buffer
+     - 3,500
+     - 2,800
+   * - BIST controller
+     - 800
+     - 200
+   * - Register file and crossings
+     - 1,500
+     - 500
+   * - Total at synthesis
+     - 38,600
+     - 9,000
+   * - First synthesis, FIT_LANES = 4
+     - 25,401
+     - 6,898
+
+FIT_LANES is set after the first synthesis to come nearest 50,000 cells,
+within 2 to 4. The first synthesis gave 25,401 standard cells with four
+lanes, the most allowed, so FIT_LANES stays at 4 and the planned size is
+25,401 cells and 6,898 flops. That is about half the requirement's estimate
+of 50,000 cells: the fit lanes came out at about 1,300 cells each against
+3,000, the wrappers at about 5,100 cells against 10,300, and synthesis gated
+the result buffer's entries with clock gates instead of multiplexers. No
+logic is added to reach the estimate. Scan, the clock tree and timing repair
+bring the layout to about 34,000 cells.
+
+
+Estimates
+=========
+
+These figures rest on the abstract, typical-only SRAM models and are
+estimates: the macro clock-to-output and setup times in the state read and
+write budgets, the macro powers (3.0 and 1.0 mW) and the IR figures that
+use them, the macro part of the power estimate, and every timing slack of
+a path that starts or ends at a macro.
