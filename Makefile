@@ -115,3 +115,4 @@ clean:
 FORCE:
 
 -include flow/layout.mk
+-include flow/finish.mk

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/fvp/synth/fvp.v"
-def = "build/fvp/layout/6_final.def"
+def = "build/fvp/layout/7_eco.def"
 gds = "build/fvp/final/fvp.gds"
 
 # timing modes
