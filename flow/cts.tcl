@@ -37,8 +37,9 @@ for {set round 0} {$round < [llength $buffer_sizes]} {incr round} {
   estimate_parasitics -placement
   set drivers [dict create]
   foreach pin [get_pins -hierarchical * -filter "is_clock == 1 && direction == input"] {
-    if {[get_property $pin slew_max] > $clock_pin_slew} {
-      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[get_property $pin slew_max] > $clock_pin_slew && [llength $driver_pin] == 1} {
+      set driver [get_cells -of_objects $driver_pin]
       dict set drivers [get_full_name $driver] [get_property $driver ref_name]
     }
   }
@@ -63,9 +64,7 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-report_clock_skew -setup > $report_dir/5_cts_skew.rpt
-report_clock_skew -hold >> $report_dir/5_cts_skew.rpt
-report_clock_latency >> $report_dir/5_cts_skew.rpt
+report_clock_tree $report_dir/5_cts_clock.rpt
 report_slack_summary $report_dir/5_cts_before_repair.rpt
 
 # timing repair at both corners
@@ -75,16 +74,16 @@ repair_timing -setup
 set cells_after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set cells_after_hold [llength [$block getInsts]]
-puts "setup repair added [expr {$cells_after_setup - $cells_before}] cells, hold repair [expr {$cells_after_hold - $cells_after_setup}]"
+set repair_line [format "setup repair added %d cells, hold repair %d" \
+  [expr {$cells_after_setup - $cells_before}] [expr {$cells_after_hold - $cells_after_setup}]]
+puts $repair_line
 detailed_placement
 check_placement
 
 # reports
 estimate_parasitics -placement
-report_design_area
-report_clock_skew -setup > $report_dir/5_cts_skew.rpt
-report_clock_skew -hold >> $report_dir/5_cts_skew.rpt
-report_clock_latency >> $report_dir/5_cts_skew.rpt
+report_layout_summary $report_dir/5_cts_summary.rpt [list $repair_line]
+report_clock_tree $report_dir/5_cts_clock.rpt
 report_clock_slew $report_dir/5_cts_clock_slew.rpt
 report_slack_summary $report_dir/5_cts_timing.rpt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} \

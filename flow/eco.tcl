@@ -42,16 +42,41 @@ proc net_pins {block} {
 }
 
 # repair of the last violations
+# Hold is repaired to zero slack here, since the earlier stages kept their margin for these wires.
+# Cells that the repair leaves as they were are locked while the new ones are legalized, so that
+# only new and resized cells move.
 set failing [llength [find_timing_paths -path_delay min_max -group_path_count 1 -slack_max 0]]
 if {$failing > 0} {
   set pins_before [net_pins $block]
-  set cells_before [llength [$block getInsts]]
   remove_fillers
+  set masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin 0
+
+  set unchanged [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      dict set unchanged $name $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  dict for {name inst} $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $unchanged [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      incr changed_cells
+    }
+  }
 
   set rerouted 0
   dict for {name pins} [net_pins $block] {
@@ -67,10 +92,12 @@ if {$failing > 0} {
   filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
   global_connect
   check_placement
-  puts "repair changed [expr {[llength [$block getInsts]] - $cells_before}] cells in number, wires of $rerouted nets removed"
+  set repair_line "repair: $changed_cells new or resized cells, wires of $rerouted nets removed"
+  puts $repair_line
   detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
 } else {
-  puts "no setup or hold violation at either corner, the routed design is kept as it is"
+  set repair_line "no setup or hold violation at either corner, the routed design is kept as it is"
+  puts $repair_line
 }
 
 # final database, written before extraction
@@ -80,24 +107,23 @@ write_sdc $report_dir/7_eco.sdc
 
 # reports on extracted wires
 # Extraction goes on past shorts and opens, so that a route with violations left still gets
-# its timing; the router's count is the judge of those.
+# its timing. The router's own count judges those.
+set route_line "no new routing"
 if {$failing > 0} {
   set drc_file [open $report_dir/7_eco_drc.rpt]
-  puts "router violations left: [regexp -all -line {^violation type} [read $drc_file]]"
+  set route_line "router violations left [regexp -all -line {^violation type} [read $drc_file]]"
   close $drc_file
 }
-check_antennas -report_file $report_dir/7_eco_antennas.rpt
+set antenna_count [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $report_dir/7_eco.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $report_dir/7_eco.spef
 }
-report_design_area
+report_layout_summary $report_dir/7_eco_summary.rpt [list $repair_line "$route_line, antenna violations $antenna_count"]
 report_clock_slew $report_dir/7_eco_clock_slew.rpt
 report_slack_summary $report_dir/7_eco_timing.rpt
-report_clock_skew -setup > $report_dir/7_eco_skew.rpt
-report_clock_skew -hold >> $report_dir/7_eco_skew.rpt
-report_clock_latency >> $report_dir/7_eco_skew.rpt
+report_clock_tree $report_dir/7_eco_clock.rpt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   -digits 1 > $report_dir/7_eco_paths.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} \

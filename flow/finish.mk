@@ -86,8 +86,8 @@ $(FINAL_DIR)/fvp.gds: $(FINAL_DIR)/gds.sha256
 
 # picture of the routed layout, drawn by OpenROAD from the DEF
 $(FINAL_DIR)/picture.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
-	@$(call layout_stamp,$@,flow/picture.tcl flow/libraries.tcl $(LAYOUT_DIR)/7_eco.def,)
+	@$(call layout_stamp,$@,flow/route_picture.tcl flow/libraries.tcl $(LAYOUT_DIR)/7_eco.def,)
 $(FINAL_DIR)/fvp.png: $(FINAL_DIR)/picture.sha256
 	env $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/7_eco.def PICTURE=$@ \
-	  $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) flow/route_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }

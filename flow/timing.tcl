@@ -8,7 +8,7 @@ set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFL* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_A
 set hold_margin 5
 
 # Liberty of a corner is the slow-corner list with the corner's name in the file names. The
-# macros have a typical view only, which every corner reads; the derates of the constraints
+# macros have a typical view only, which every corner reads, and the derates of the constraints
 # widen it.
 proc read_corner_libraries {corners} {
   global liberty_files
@@ -84,4 +84,90 @@ proc report_clock_slew {file} {
   puts $report $line
   close $report
   puts $line
+}
+
+# Cells, threshold flavors, utilization without fill, and the buffers of the tree and of hold
+# repair, with any further lines of the stage.
+proc report_layout_summary {file {lines {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set hold_buffers 0
+  set clock_buffers 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[string match hold* [$inst getName]]} {
+      incr hold_buffers
+    } elseif {[string match clkbuf* [$inst getName]]} {
+      incr clock_buffers
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  set summary [list [format "cells %d without taps and fill, SLVT %d (%.1f%%)" $cells $slvt \
+    [expr {100.0 * $slvt / $cells}]]]
+  lappend summary [format "clock tree buffers %d, hold buffers %d" $clock_buffers $hold_buffers]
+  lappend summary [format "utilization %.1f%% (cells, taps and macros %.0f um2 of %.0f um2)" \
+    [expr {100.0 * $area / $core_area}] $area $core_area]
+  set report [open $file w]
+  puts $report [join [concat $summary $lines] \n]
+  close $report
+  puts [join [concat $summary $lines] \n]
+}
+
+# Clock arrival at the registers and at the macros, by clock and corner, each pin taken midway
+# between its early and late arrival as the port budgets take it, then the timer's skew between
+# registers on one path, which counts the clock pins of clock gates too.
+proc report_clock_tree {file} {
+  set lines {}
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  foreach corner $corners {
+    foreach clock [all_clocks] {
+      set head "([get_name $clock] ^) r "
+      set arrivals [dict create registers {} macros {}]
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_clock_gate]} {
+          continue
+        }
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+          dict lappend arrivals [expr {[get_property $cell is_memory] ? "macros" : "registers"}] \
+            [expr {($early + $late) / 2}]
+        }
+      }
+      dict for {kind values} $arrivals {
+        if {[llength $values] == 0} {
+          continue
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        lappend lines [format "%-8s %-3s %-9s %5d pins, latency %6.1f to %6.1f ps, mean %6.1f, spread %5.1f" \
+          [get_name $clock] $corner $kind [llength $values] $low $high \
+          [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {$high - $low}]]
+      }
+    }
+  }
+  puts [join $lines \n]
+  set report [open $file w]
+  puts $report [join $lines \n]
+  close $report
+  foreach corner $corners {
+    report_clock_skew -setup -scenes $corner >> $file
+    report_clock_skew -hold -scenes $corner >> $file
+  }
 }

@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] libraries.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# signal and clock wires over the cells, without the supply grid and the fillers
+set options {}
+foreach control {Nets/Power Nets/Ground "Instances/Physical/Fill cell" Instances/Physical/Welltap
+    Layers/M8 Layers/M9 Layers/V7 Layers/V8} {
+  lappend options -display_option [list $control false]
+}
+save_image -width 1000 {*}$options $::env(PICTURE)
