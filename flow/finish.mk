@@ -91,3 +91,10 @@ $(FINAL_DIR)/fvp.png: $(FINAL_DIR)/picture.sha256
 	env $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/7_eco.def PICTURE=$@ \
 	  $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) flow/route_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# small picture for the README, committed with its generator (make doc-picture)
+.PHONY: doc-picture
+doc-picture: $(LAYOUT_DIR)/7_eco.odb
+	env $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/7_eco.def PICTURE=doc/fvp_layout.png PICTURE_WIDTH=320 \
+	  $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) flow/route_picture.tcl > $(FINAL_DIR)/doc_picture.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/doc_picture.log; exit 1; }

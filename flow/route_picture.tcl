@@ -12,4 +12,8 @@ foreach control {Nets/Power Nets/Ground "Instances/Physical/Fill cell" Instances
     Layers/M8 Layers/M9 Layers/V7 Layers/V8} {
   lappend options -display_option [list $control false]
 }
-save_image -width 1000 {*}$options $::env(PICTURE)
+set width 1000
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE)

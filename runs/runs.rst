@@ -1,0 +1,105 @@
+====
+Runs
+====
+
+Every run below is on the full block. Slacks are in ps at the slow corner (setup) and the fast
+corner (hold) from the flow's own timing with the flow constraints, except where the record says
+that sign-off measured them. Area is the utilization of the core (cells, taps and macros).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 9 9 9 10 7 9 15
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - 612e1b8
+     - synthesis
+     - -73.7
+     - -8,564
+     - n/a
+     - n/a
+     - n/a
+     - 51.9%
+     - r01-first-synthesis.rst
+   * - r02
+     - 6370f8c
+     - placement
+     - +70.5
+     - 0
+     - n/a
+     - 37 edges
+     - n/a
+     - 53.8%
+     - r02-placement.rst
+   * - r03
+     - 6370f8c
+     - clock tree
+     - -136.0
+     - -1,194
+     - +4.5
+     - n/a
+     - n/a
+     - 55.4%
+     - r03-clock-tree.rst
+   * - r04
+     - 6370f8c
+     - clock tree
+     - -61.2
+     - -61
+     - +4.9
+     - n/a
+     - n/a
+     - 54.5%
+     - r03-clock-tree.rst
+   * - r05
+     - 6370f8c
+     - route
+     - -4.7
+     - -5
+     - +3.1
+     - 0
+     - 78
+     - 54.9%
+     - r04-route-pin-access.rst
+   * - r06
+     - 6370f8c
+     - route
+     - -4.7
+     - -5
+     - +3.1
+     - 0
+     - 0
+     - 54.9%
+     - r04-route-pin-access.rst
+   * - r07
+     - 6370f8c
+     - ECO
+     - -4.6
+     - -5
+     - +6.3
+     - 0
+     - 0
+     - 54.9%
+     - r05-reset-path.rst
+   * - r08
+     - ab7845b
+     - ECO, GDS
+     - +20.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 55.0%
+     - r05-reset-path.rst
+
+Overflow counts global-route edges over the real capacity; the flow also reports edges over the
+adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
