@@ -19,6 +19,22 @@ module fvp_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // The test-mode bypass is built from kit cells. Written as a multiplexer, synthesis adds a
+  // consensus term that lets the raw pin reach every synchronously reset register in functional
+  // mode.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_test_inverter (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(rst_in_n),
+    .B1(test_mode_n),
+    .B2(stage2),
+    .Y(rst_out_n)
+  );
 
 endmodule

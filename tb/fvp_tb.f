@@ -18,6 +18,8 @@ rtl/fvp_fit_array.sv
 rtl/fvp_result_out.sv
 rtl/fvp.sv
 tb/models/ICGx1_ASAP7_75t_L.v
+tb/models/INVx1_ASAP7_75t_L.v
+tb/models/AO22x1_ASAP7_75t_L.v
 tb/models/fakeram7_256x256.sv
 tb/models/fakeregfile_128x64.sv
 tb/fvp_tb_axis_checker.sv
