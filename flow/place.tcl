@@ -25,6 +25,9 @@ set dbu [$block getDbUnitsPerMicron]
 global_placement -timing_driven -routability_driven -skip_initial_place \
   -density $::env(PLACE_DENSITY)
 
+# a buffer between every signal port and the logic behind it
+buffer_ports -inputs -outputs
+
 # repair
 estimate_parasitics -placement
 repair_design

@@ -148,8 +148,10 @@ foreach entry $flops {
   set along [expr {$strip % 2 == 0 ? $x : -$x}]
   lappend keyed [list $domain $strip $along $inst]
 }
+# hclk comes first, so the chain that changes domain ends on clk_core like every other and
+# every scan output leaves on clk_core
 set ordered {}
-foreach entry [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+foreach entry [lsort -decreasing -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
   lappend ordered [list [lindex $entry 3] [lindex $entry 0]]
 }
 
