@@ -30,7 +30,7 @@ CLOCKS = clk_core hclk
 FLOW_SDC = constraints/fvp_flow.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/fvp_,clocks.sdc collar.sdc ports.sdc crossings.sdc)
 
-.PHONY: all ci model-check bench early synth equiv equiv-place lint clean FORCE
+.PHONY: all ci signoff model-check bench early synth equiv equiv-place lint clean FORCE
 all: synth equiv
 ci:
 	@bash scripts/ci_steps.sh model-check bench lint equiv place layout-check equiv-place early
@@ -44,6 +44,10 @@ model-check:
 # sign-off checks of the sources: lock, design and the testbench with its mutants
 bench:
 	signoff run signoff/fvp.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+# the whole sign-off from a clean build to GDS, with the project's own checks
+signoff: finish layout-check scan-shift four-state vt-mix
+	signoff run signoff/fvp.toml -j 12 --out build/signoff/fvp
 
 # sign-off's early checks of the constraints and taps on the placed design
 early: $(BUILD)/layout/4_place.odb
@@ -116,3 +120,4 @@ FORCE:
 
 -include flow/layout.mk
 -include flow/finish.mk
+-include scripts/checks.mk

@@ -266,11 +266,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
-  set buffer [odb::dbInst_create $block [same_flavor $db BUFx2 $previous_inst] scan_out_buffer_$chain]
-  [$buffer findITerm A] connect $previous_net
-  [$buffer findITerm Y] connect $out_net
-  $buffer setLocation {*}[$previous_inst getLocation]
-  $buffer setPlacementStatus PLACED
+  # The scan output is gated by scan_en, so in functional mode it reads 0 as the RTL's tie-off
+  # does, and never shows a data register that has no reset.
+  set gate [odb::dbInst_create $block [same_flavor $db AND2x2 $previous_inst] scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out_net
+  $gate setLocation {*}[$previous_inst getLocation]
+  $gate setPlacementStatus PLACED
   puts "scan: chain $chain has $length flops"
 }
 close $chain_file

@@ -1,0 +1,82 @@
+include tools/sim.mk
+
+CHECKS_DIR = build/checks
+CHECK_SECONDS = 1800
+VERILATOR ?= verilator
+
+.PHONY: scan-shift four-state vt-mix
+
+# $(call need_files,CHECK,FILES)
+need_files = for file in $(2); do \
+  [ -f $$file ] || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
+
+# the models of tb/models for the cells that the Liberty models leave out, for a netlist run
+# $(call models_beside,CELL_MODELS)
+models_beside = $$(for model in $(MODELS); do name=$$(basename $${model%.*}); \
+  grep -q "^module $$name\b" $(1) || echo $$model; done)
+
+# $(call need_cell_models,CHECK,OUTPUT)
+need_cell_models = ( $(call cell_models_run,$(2),$(SYNTH_LIBERTY)) ) \
+  || { echo "FAIL $(1): no cell models from the Liberty views"; exit 1; }
+
+# scan shift through every chain of the final netlist, at the specification's shift clock of
+# 100 MHz on both clocks. SCAN_NETLIST=$(LAYOUT_DIR)/4_place.v takes the placed netlist, and
+# SCAN_SIM=verilator runs the same testbench in Verilator.
+SCAN_NETLIST ?= $(FINAL_DIR)/fvp.v
+SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.tsv
+SCAN_PERIOD_NS = 10
+SCAN_SIM ?= sim
+SCAN_DIR = $(CHECKS_DIR)/scan_shift
+SCAN_PLUSARGS = +period_ns=$(SCAN_PERIOD_NS)
+SCAN_COMMAND_sim = $(call sim_command,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR),$(SCAN_PLUSARGS))
+SCAN_COMMAND_verilator = $(VERILATOR) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -I$(SCAN_DIR) --Mdir $(SCAN_DIR)/verilator \
+    -o scan_shift -f $(SCAN_DIR)/files.f > $(SCAN_DIR)/verilator_build.log 2>&1 \
+  && $(SCAN_DIR)/verilator/scan_shift +verilator+rand+reset+2 $(SCAN_PLUSARGS)
+
+scan-shift:
+	$(if $(SCAN_COMMAND_$(SCAN_SIM)),,@echo "FAIL scan-shift: SCAN_SIM is $(SCAN_SIM), not sim or verilator"; exit 1)
+	@$(call need_files,scan-shift,$(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(MODELS))
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@$(call need_cell_models,scan-shift,$(SCAN_DIR)/cells.v)
+	@$(PYTHON) scripts/scan_chain_map.py --chains $(SCAN_CHAIN_LIST) --output $(SCAN_DIR)/scan_chain_map.svh
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(call models_beside,$(SCAN_DIR)/cells.v) $(SCAN_NETLIST) \
+	  scripts/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	@echo "scan shift of $(SCAN_NETLIST) in $(SCAN_DIR)"
+	@scripts/run_check.sh scan-shift $(SCAN_DIR)/scan_shift.log $(CHECK_SECONDS) "$(SCAN_COMMAND_$(SCAN_SIM))"
+
+# four-state simulation from an unknown start through both resets, idle cycles, a bus access
+# and a few pixel beats, on the rtl and then on the final netlist (FOUR_STATE_NETLIST= leaves the
+# netlist out). FOUR_STATE_PATCH=FILE runs a patched copy of the rtl instead.
+FOUR_STATE_NETLIST ?= $(FINAL_DIR)/fvp.v
+FOUR_STATE_PATCH ?=
+FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
+FOUR_STATE_RTL = $(if $(FOUR_STATE_PATCH),$(patsubst rtl/%,$(FOUR_STATE_DIR)/rtl/%,$(RTL)),$(RTL))
+FOUR_STATE_LABEL = $(if $(FOUR_STATE_PATCH),patched-rtl,rtl)
+
+four-state:
+	@$(call need_files,four-state,$(RTL) $(MODELS) $(FOUR_STATE_PATCH) $(FOUR_STATE_NETLIST))
+	@rm -rf $(FOUR_STATE_DIR) && mkdir -p $(FOUR_STATE_DIR)
+	@$(if $(FOUR_STATE_PATCH),cp -r rtl $(FOUR_STATE_DIR)/ && patch -s -d $(FOUR_STATE_DIR) -p1 < $(FOUR_STATE_PATCH) \
+	  || { echo "FAIL four-state: $(FOUR_STATE_PATCH) does not apply"; exit 1; })
+	@printf '%s\n' $(FOUR_STATE_RTL) $(MODELS) scripts/four_state_tb.sv > $(FOUR_STATE_DIR)/rtl.f
+	@echo "four-state simulation in $(FOUR_STATE_DIR)"
+	@status=0; \
+	scripts/run_check.sh four-state $(FOUR_STATE_DIR)/rtl.log $(CHECK_SECONDS) \
+	  "$(call sim_command,$(FOUR_STATE_DIR)/rtl.f,four_state_tb,,+label=$(FOUR_STATE_LABEL))" || status=1; \
+	if [ -n "$(FOUR_STATE_NETLIST)" ]; then \
+	  $(call need_cell_models,four-state,$(FOUR_STATE_DIR)/cells.v); \
+	  printf '%s\n' $(FOUR_STATE_DIR)/cells.v $(call models_beside,$(FOUR_STATE_DIR)/cells.v) \
+	    $(FOUR_STATE_NETLIST) scripts/four_state_tb.sv \
+	    > $(FOUR_STATE_DIR)/netlist.f; \
+	  scripts/run_check.sh four-state $(FOUR_STATE_DIR)/netlist.log $(CHECK_SECONDS) \
+	    "$(call sim_command,$(FOUR_STATE_DIR)/netlist.f,four_state_tb,,+label=netlist)" || status=1; \
+	fi; \
+	exit $$status
+
+# share of SLVT cells among the standard cells, against the specification's limit in percent
+VT_MIX_INPUT ?= $(FINAL_DIR)/fvp.v
+VT_MIX_LIMIT = 28
+
+vt-mix:
+	@$(PYTHON) scripts/vt_mix.py --input $(VT_MIX_INPUT) --limit $(VT_MIX_LIMIT)
