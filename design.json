@@ -63,8 +63,8 @@
       "+test=workload",
       "+test=bist",
       "+test=bist_fault +stuck_macro=u_bank_5 +stuck_addr=77 +stuck_bit=200 +stuck_value=1 +start=pin",
-      "+test=bist_fault +stuck_macro=u_line_2 +stuck_addr=100 +stuck_bit=13 +stuck_value=0",
-      "+test=bist_fault +stuck_macro=u_color_3 +stuck_addr=5 +stuck_bit=63 +stuck_value=1",
+      "+test=bist_fault +stuck_macro=u_line_2 +stuck_addr=100 +stuck_bit=13 +stuck_value=0 +bus_period_ns=4.0137",
+      "+test=bist_fault +stuck_macro=u_color_3 +stuck_addr=5 +stuck_bit=63 +stuck_value=1 +bus_period_ns=3.9871",
       "+test=registers",
       "+test=resets +seed=1 +bus_period_ns=4.0137 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +bus_period_ns=3.9713 +verilator+rand+reset+1",

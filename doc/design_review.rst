@@ -187,5 +187,7 @@ budget or estimate wrong without a functional effect).
        was dropped although its write had OKAY.
      - The core keeps a START that meets a run and starts the stack when the
        run ends. CORE_READY stays 0 meanwhile, and an ABORT withdraws it.
-     - no bench run yet: the case is listed as open in the sign-off pending
-       list
+     - bench run test=bist (a START written with a pin start starts the stack
+       after ``bist_done`` rises, with results matching the model and
+       CORE_READY 0 until it is done, and an ABORT during the run withdraws
+       it)

@@ -309,10 +309,16 @@ only in these cases:
 * In the rows of a fit frame that issue fit tokens (rows 4 to 11, and from
   column 254 of row 3 on), while the result buffer has no room for four
   more reservations. This happens only when ``res_tready`` has been held
-  low.
+  low. Because the ready register decides two beats ahead, the low stretch
+  can reach the first two beats of the frame that follows.
 * With FIT_LANES below 4, in every other cycle over the rows of a fit
   frame that issue fit tokens and the first eight beats of the frame after
   it.
+* For one cycle while the last beat of the stack is offered, when the DMA
+  did not offer it in the cycle before. The ready register then cannot
+  tell whether the beat was taken, and closes the port for a cycle to be
+  sure that no beat after the last one is taken. With ``pix_tvalid`` held
+  high this case does not arise.
 
 When an ABORT reaches the core, the beats transferred at the edges that
 begin and end that cycle (at most two) are taken and discarded, and

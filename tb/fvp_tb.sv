@@ -207,34 +207,59 @@ module fvp_tb;
   logic [15:0] case_z_step = 16'h0100;
   int case_beats = 0;
   int case_results = 0;
+  int file_strips = 1;
+  int file_beats = 1;
+  int file_results = 1;
 
   task automatic load_case(input string name);
     $readmemh({"tests/cases/", name, "_config.hex"}, config_mem);
-    $readmemh({"tests/cases/", name, "_pixels.hex"}, pixel_mem);
-    $readmemh({"tests/cases/", name, "_results.hex"}, result_mem);
     case_planes = int'(config_mem[0]);
     case_strips = int'(config_mem[1]);
     case_z_step = config_mem[2];
-    case_beats = case_planes * case_strips * FRAME_BEATS;
-    case_results = case_strips * STRIP_RESULTS;
-    if ($isunknown({config_mem[0], config_mem[1], config_mem[2]}) || case_beats < 1 || case_beats > MAX_BEATS || case_results > MAX_RESULTS) begin
+    file_beats = case_planes * case_strips * FRAME_BEATS;
+    file_results = case_strips * STRIP_RESULTS;
+    if ($isunknown({config_mem[0], config_mem[1], config_mem[2]}) || file_beats < 1 || file_beats > MAX_BEATS || file_results > MAX_RESULTS) begin
       fail($sformatf("case %s has an unusable configuration", name));
       $display("BENCH FAIL");
       $finish;
     end
-    if ($isunknown(pixel_mem[case_beats - 1]) || $isunknown(result_mem[case_results - 1])) begin
+
+    // the two top bits of a result line are never set, so they mark a short file
+    result_mem[file_results - 1] = '1;
+    $readmemh({"tests/cases/", name, "_pixels.hex"}, pixel_mem);
+    $readmemh({"tests/cases/", name, "_results.hex"}, result_mem);
+    if ($isunknown(pixel_mem[file_beats - 1]) || result_mem[file_results - 1][163:162] !== 2'b00) begin
       fail($sformatf("case %s files are shorter than its configuration", name));
       $display("BENCH FAIL");
       $finish;
     end
+    file_strips = case_strips;
+    case_beats = file_beats;
+    case_results = file_results;
     $display("case %s: PLANES %0d, STRIPS %0d, Z_STEP 0x%04h, %0d beats, %0d results", name, case_planes, case_strips, case_z_step, case_beats, case_results);
   endtask
+
+  // a strip's results depend on its own frames alone, so a stack may repeat the case's strips
+  task automatic repeat_case(input int count);
+    case_strips = file_strips * count;
+    case_beats = file_beats * count;
+    case_results = file_results * count;
+  endtask
+
+  // only the first result beat of the stack carries res_tuser
+  function automatic logic [163:0] expected_result(input int index);
+    logic [163:0] expected;
+    expected = result_mem[index % file_results];
+    if (index >= file_results) begin
+      expected[161] = 1'b0;
+    end
+    return expected;
+  endfunction
 
   // clocks
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
   end
-
 
   // pixel source
   int source_total = 0;
@@ -243,6 +268,7 @@ module fvp_tb;
   bit source_flush = 1'b0;
   bit source_continue = 1'b0;
   int source_gap_percent = 0;
+  int source_hold = MAX_BEATS * 1024;
   int tlast_flip [0:3] = '{-1, -1, -1, -1};
   int tuser_flip [0:3] = '{-1, -1, -1, -1};
   bit stack_open = 1'b0;
@@ -253,6 +279,33 @@ module fvp_tb;
   longint frame_cycles_max = 0;
   longint stall_cycles = 0;
   int stall_run = 0;
+
+  // with four fit lanes a running stack holds pix_tready low only for credit, in the rows
+  // of a fit frame that reserve results (rows 4 to 11, and from column 254 of row 3 on)
+  bit stall_rule = 1'b0;
+  int stall_reported = -1;
+
+  // the design also closes the port for one cycle before the last beat of a stack when the
+  // DMA pauses right before that beat, which is counted and printed, not failed
+  int last_beat_stalls = 0;
+
+  function automatic bit credit_row(input int index);
+    int frame;
+    int row;
+    int column;
+    frame = index / FRAME_BEATS;
+    row = index % FRAME_BEATS / 256;
+    column = index % 256;
+    if (index < 0 || frame % case_planes != 0 || frame < case_planes) begin
+      return 1'b0;
+    end
+    return row >= 4 || (row == 3 && column >= 254);
+  endfunction
+
+  // the ready register decides two beats ahead, so a stall may reach two beats past the rows
+  function automatic bit stall_allowed(input int index);
+    return credit_row(index) || credit_row(index - 1) || credit_row(index - 2);
+  endfunction
 
   function automatic bit tlast_flipped(input int index);
     for (int i = 0; i < 4; i++) begin
@@ -315,6 +368,14 @@ module fvp_tb;
       stall_run = stall_run + 1;
       if (first_beat_seen && !last_beat_seen) begin
         stall_cycles = stall_cycles + 1;
+        if (stall_rule && source_index == source_total - 1 && !credit_row(source_index)) begin
+          last_beat_stalls++;
+          $display("%t pix_tready low for the last beat of the stack", $realtime);
+        end else if (stall_rule && !stall_allowed(source_index) && source_index != stall_reported) begin
+          stall_reported = source_index;
+          fail($sformatf("pix_tready low for beat %0d (frame %0d, row %0d, column %0d) outside the rows that reserve results",
+                         source_index, source_index / FRAME_BEATS, source_index % FRAME_BEATS / 256, source_index % 256));
+        end
       end
     end else begin
       stall_run = 0;
@@ -326,9 +387,9 @@ module fvp_tb;
       pix_tvalid = 1'b0;
     end else if (pix_tvalid === 1'b1 && !handshake) begin
       pix_tvalid = 1'b1;
-    end else if (source_on && next < source_total && !gap) begin
+    end else if (source_on && next < source_total && next < source_hold && !gap) begin
       pix_tvalid = 1'b1;
-      pix_tdata = pixel_mem[next];
+      pix_tdata = pixel_mem[next % file_beats];
       pix_tlast = (next % FRAME_BEATS == FRAME_BEATS - 1) ^ tlast_flipped(next);
       pix_tuser = (next == 0) ^ tuser_flipped(next);
     end else if (source_continue && next >= source_total && source_total > 0) begin
@@ -380,7 +441,7 @@ module fvp_tb;
       if (!sink_open || expect_index >= expect_total) begin
         fail($sformatf("result beat accepted beyond the %0d expected (beat %0d)", expect_total, expect_index));
       end else begin
-        expected = result_mem[expect_index];
+        expected = expected_result(expect_index);
         if (res_tdata_s !== expected[159:0] || res_tlast_s !== expected[160] || res_tuser_s !== expected[161]) begin
           mismatches++;
           if (mismatches <= 8) begin
@@ -436,6 +497,7 @@ module fvp_tb;
   int bist_done_rises = 0;
   int bist_done_falls = 0;
   longint bist_done_rise_cycle = 0;
+  bit bist_run_open = 1'b0;
 
   always @(negedge clk_core) begin
     if (armed && rst_core_n) begin
@@ -445,10 +507,20 @@ module fvp_tb;
       if (bist_done === 1'b1 && bist_done_last !== 1'b1) begin
         bist_done_rises++;
         bist_done_rise_cycle = core_cycle;
+        bist_run_open = 1'b0;
       end
       if (bist_done === 1'b0 && bist_done_last === 1'b1) begin
         bist_done_falls++;
+        bist_run_open = 1'b1;
       end
+
+      // a run lasts from the fall of bist_done to its rise, and only an idle core starts one
+      if (bist_run_open && (pix_tready !== 1'b0 || res_tvalid !== 1'b0)) begin
+        fail($sformatf("pix_tready %b res_tvalid %b in a memory test run that started at the fall of bist_done", pix_tready, res_tvalid));
+        bist_run_open = 1'b0;
+      end
+    end else begin
+      bist_run_open = 1'b0;
     end
     bist_done_last = bist_done;
   end
@@ -898,6 +970,7 @@ module fvp_tb;
     logic [31:0] status;
     load_case(case_name == "" ? "workload" : case_name);
     boot();
+    stall_rule = 1'b1;
     source_continue = 1'b1;
     configure(case_planes, case_strips, case_z_step);
     stack_begin();
@@ -992,6 +1065,134 @@ module fvp_tb;
       fail("a memory test start during a stack was taken");
     end
     bus_check(ADDR_STATUS, STATUS_BIST_DONE | STATUS_IDLE, STATUS_BIST_DONE | STATUS_BIST_ACTIVE | STATUS_IDLE | STATUS_BUSY);
+
+    // START beside a pin start waits for the run, unless an ABORT withdraws it
+    start_during_pin_run(1'b0);
+    start_during_pin_run(1'b1);
+
+    // pin start behind an ABORT, swept
+    for (int delay = 10; delay <= 13; delay++) begin
+      pin_start_behind_abort(delay);
+    end
+  endtask
+
+  // pin start behind an ABORT that leaves one fit token in the fit lanes. after a pause in a fit
+  // row one beat steps the filter just before the ABORT arrives, and the pin rises while that
+  // token is still in the lanes. the beat's delay is swept over the crossing latency.
+  task automatic pin_start_behind_abort(input int beat_delay);
+    int rises;
+    int falls;
+    configure(case_planes, case_strips, case_z_step);
+    stack_begin();
+    wait_beats(case_planes * FRAME_BEATS + 4 * 256 + 16, 20000);
+    source_hold = source_index;
+    repeat (40) @(posedge clk_core);
+    rises = bist_done_rises;
+    falls = bist_done_falls;
+    bus_align();
+    fork
+      bus_write(ADDR_CONTROL, CONTROL_ABORT);
+      begin
+        repeat (beat_delay) @(posedge clk_core);
+        source_hold = source_index + 1;
+        repeat (6) @(posedge clk_core);
+        #(0.37 * core_period);
+        bist_start = 1'b1;
+        repeat (3) @(posedge clk_core);
+        #(0.21 * core_period);
+        bist_start = 1'b0;
+      end
+    join
+    repeat (20) @(posedge clk_core);
+    if (bist_done_falls != falls) begin
+      wait_bist_done(rises, BIST_LIMIT + 1000);
+    end
+    wait_status(STATUS_BUSY | STATUS_CORE_READY | STATUS_BIST_ACTIVE, STATUS_CORE_READY, 400, "the core idle after an ABORT and a pin start");
+    $display("beat %0d cycles into an ABORT write, then a pin start: %0d runs, %0d results", beat_delay, bist_done_falls - falls, expect_index);
+    source_hold = MAX_BEATS * 1024;
+    source_stop();
+    stack_open = 1'b0;
+    sink_open = 1'b0;
+  endtask
+
+  // START written with a pin start, so that it reaches the core during the run
+  task automatic start_during_pin_run(input bit abort);
+    int rises;
+    int falls;
+    int reads;
+    bit active_seen;
+    bit abort_sent;
+    logic [31:0] status;
+    configure(case_planes, case_strips, case_z_step);
+    wait_status(STATUS_IDLE | STATUS_BUSY | STATUS_BIST_ACTIVE, STATUS_IDLE, 100, "the core idle before a START beside a pin start");
+    rises = bist_done_rises;
+    falls = bist_done_falls;
+    stack_arm();
+    bus_align();
+
+    // the pin rises about one hclk cycle before the edge that samples the START
+    fork
+      bus_write(ADDR_CONTROL, CONTROL_START);
+      begin
+        #(0.37 * core_period);
+        bist_start = 1'b1;
+        repeat (6) @(posedge clk_core);
+        bist_start = 1'b0;
+      end
+    join
+    start_cycle = core_cycle;
+
+    // the run, with the START waiting
+    active_seen = 1'b0;
+    abort_sent = 1'b0;
+    reads = 0;
+    while (bist_done_rises == rises && reads < 2000) begin
+      bus_read(ADDR_STATUS, status);
+      reads++;
+      if (status & STATUS_CORE_READY) begin
+        fail($sformatf("CORE_READY set while a START waits for a memory test run (STATUS 0x%08h)", status));
+      end
+      if (status & STATUS_BIST_ACTIVE) begin
+        active_seen = 1'b1;
+      end
+      if (abort && active_seen && !abort_sent && reads >= 20) begin
+        bus_write(ADDR_CONTROL, CONTROL_ABORT);
+        abort_sent = 1'b1;
+      end
+    end
+    if (bist_done_falls != falls + 1 || bist_done_rises != rises + 1 || !active_seen || abort != abort_sent) begin
+      fail($sformatf("a pin start with a START behind it gave %0d runs (BIST_ACTIVE seen %0d, ABORT sent %0d)", bist_done_rises - rises, active_seen, abort_sent));
+    end
+
+    // a withdrawn START starts nothing
+    if (abort) begin
+      wait_status(STATUS_IDLE | STATUS_BUSY, STATUS_IDLE, 100, "CORE_READY after the run with the START withdrawn");
+      repeat (200) @(posedge clk_core);
+      if (source_index != 0) begin
+        fail($sformatf("%0d pixel beats taken after an ABORT withdrew the waiting START", source_index));
+      end
+      check_bist_results(-1, 0);
+      source_stop();
+      stack_open = 1'b0;
+      sink_open = 1'b0;
+      return;
+    end
+
+    // the stack starts after the run, and CORE_READY stays 0 until it is done
+    wait_beats(1, 200);
+    if (first_beat_seen && first_beat_cycle <= bist_done_rise_cycle) begin
+      fail("the waiting START took a pixel beat before the memory test run ended");
+    end
+    while (expect_index < expect_total && reads < 8000) begin
+      bus_read(ADDR_STATUS, status);
+      reads++;
+      if (status & STATUS_CORE_READY) begin
+        fail($sformatf("CORE_READY set in the stack that waited for a memory test run (STATUS 0x%08h, %0d results)", status, expect_index));
+        break;
+      end
+    end
+    stack_end(40000);
+    check_bist_results(-1, 0);
   endtask
 
   // memory test with a stuck bit
@@ -1018,6 +1219,14 @@ module fvp_tb;
     run_bist(start_by == "pin", cycles);
     $display("FIGURE bist_cycles %0d", cycles);
     check_bist_results(macro, stuck_address);
+
+    // every read returns one whole status capture. with hclk off 4 ns the capture phase
+    // drifts against clk_core over these reads.
+    for (int i = 0; i < 64; i++) begin
+      bus_check(ADDR_BIST_FAIL, 32'h1 << macro);
+      bus_check(ADDR_BIST_ADDR + 12'(4 * macro), 32'h8000_0000 | stuck_address);
+      repeat (random_range(0, 3)) @(posedge hclk);
+    end
 
     // a second run clears and repeats the result
     run_bist(start_by != "pin", cycles);
@@ -1155,14 +1364,18 @@ module fvp_tb;
     op_address[1] = ADDR_CONTROL;
     op_wdata[1] = CONTROL_BIST;
     op_size[1] = SIZE_WORD;
-    op_write[2] = 1'b0;
-    op_address[2] = ADDR_STATUS;
+    op_write[2] = 1'b1;
+    op_address[2] = ADDR_PLANES;
+    op_wdata[2] = 6;
     op_size[2] = SIZE_WORD;
-    bus_sequence(3);
-    if (op_resp[0] !== OKAY || op_resp[1] !== ERROR) begin
-      fail($sformatf("START then BIST_START at once gave %b %b, expected OKAY then ERROR", op_resp[0], op_resp[1]));
+    op_write[3] = 1'b0;
+    op_address[3] = ADDR_STATUS;
+    op_size[3] = SIZE_WORD;
+    bus_sequence(4);
+    if (op_resp[0] !== OKAY || op_resp[1] !== ERROR || op_resp[2] !== OKAY) begin
+      fail($sformatf("START, BIST_START, PLANES at once gave %b %b %b, expected OKAY, ERROR, OKAY", op_resp[0], op_resp[1], op_resp[2]));
     end
-    if (op_rdata[2] & STATUS_CORE_READY) begin
+    if (op_rdata[3] & STATUS_CORE_READY) begin
       fail("CORE_READY still set in the cycle after START");
     end
     wait_beats(500, 20000);
@@ -1193,13 +1406,19 @@ module fvp_tb;
     op_address[1] = ADDR_CONTROL;
     op_wdata[1] = CONTROL_ABORT;
     op_size[1] = SIZE_WORD;
-    stack_open = 1'b1;
+    stack_arm();
     bus_sequence(2);
     if (op_resp[0] !== OKAY || op_resp[1] !== OKAY) begin
       fail($sformatf("START then ABORT at once gave %b %b, expected OKAY twice", op_resp[0], op_resp[1]));
     end
     wait_status(STATUS_BUSY | STATUS_CORE_READY, STATUS_CORE_READY, 100, "the core idle after START then ABORT");
+    $display("START then ABORT at once: %0d pixel beats taken", source_index);
+    if (source_index == 0) begin
+      fail("the START ahead of an ABORT never started the stack");
+    end
+    source_stop();
     stack_open = 1'b0;
+    sink_open = 1'b0;
 
     // abort while stalled by the result sink
     configure(case_planes, case_strips, case_z_step);
@@ -1440,8 +1659,14 @@ module fvp_tb;
       end
       bus_reset_assert();
       #(reset_ns);
-      rst_core_n = 1'b1;
-      bus_reset_release();
+      if (k == 0) begin
+        rst_core_n = 1'b1;
+        bus_reset_release();
+      end else begin
+        bus_reset_release();
+        #(2.3);
+        rst_core_n = 1'b1;
+      end
       sink_mode = 0;
       recover_and_probe("both resets");
     end
@@ -1454,8 +1679,11 @@ module fvp_tb;
 
   // back-pressure on the result stream
   task automatic test_backpressure();
+    int boundary;
+    int crossed;
     load_case(case_name == "" ? "short" : case_name);
     boot();
+    stall_rule = 1'b1;
     sink_mode = 3;
     source_gap_percent = 10;
     source_continue = 1'b1;
@@ -1472,6 +1700,33 @@ module fvp_tb;
     source_gap_percent = 0;
     stack_begin();
     stack_end(400000);
+
+    // res_tready falls in the last beats of a fit frame that another fit frame follows, so the
+    // buffer stays full over the next frame's halo rows, which must stream all the same
+    if (case_planes == 1) begin
+      repeat_case(3);
+      sink_mode = 0;
+      crossed = 0;
+      configure(case_planes, case_strips, case_z_step);
+      stack_begin();
+      for (int k = 1; k <= 4; k++) begin
+        boundary = (k + 1) * FRAME_BEATS;
+        wait_beats(boundary - k, 40000);
+        sink_mode = 2;
+        repeat (1200) @(posedge clk_core);
+        if (source_index >= boundary + 3 * 256) begin
+          crossed++;
+        end
+        sink_mode = 0;
+      end
+      stack_end(100000);
+      $display("%0d of 4 fit frame ends passed with res_tready low", crossed);
+      if (crossed == 0) begin
+        fail("no halo rows streamed with res_tready low after a fit frame");
+      end
+      repeat_case(1);
+    end
+    $display("%0d cycles with pix_tready low for the last beat of a stack", last_beat_stalls);
   endtask
 
   // framing errors

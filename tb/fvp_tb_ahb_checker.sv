@@ -12,6 +12,8 @@ module fvp_tb_ahb_checker (
 
   int wait_run = 0;
 
+  // sampled at the falling edge, where the bench's inputs and the block's outputs have settled
+
   // ready in reset
   always @(negedge hclk) begin
     if (enable && !hresetn && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin

@@ -11,6 +11,8 @@ module fvp_tb_axis_checker #(
   input logic tuser
 );
 
+  // sampled at the falling edge, where the bench's inputs and the block's outputs have settled
+
   // handshake rules
   valid_held: assert property (@(negedge clk) disable iff (!enable)
     tvalid && !tready |=> tvalid)
