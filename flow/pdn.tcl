@@ -20,15 +20,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid from the rails up to the chip grid on M8 and M9
-# M7 carries only the straps that join M6 to M8, to leave it to signals.
+# M7 carries only the straps that join M6 to M8, to leave it to signals. M8 and M9 are as wide
+# and as dense as their rules allow (2 um at an 8 um pitch, half the layer), because M9 is thin
+# and each bump feeds its 50 um square through it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 8.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 8.0 -offset 5.0
 
 # Via arrays between M6 and M7 and between M8 and M9 are spread out, because the
 # default cut pitch breaks the kit's via spacing rules there.

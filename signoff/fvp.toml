@@ -1,11 +1,15 @@
-include = "signoff/fvp.limits.toml"
+include = ["signoff/fvp.limits.toml", "signoff/fvp_power.toml"]
 design = "design.json"
 patience = 3
 
+# the build folder; another layout is judged with -D build=FOLDER
+[vars]
+build = "build/fvp"
+
 [files]
-synth = "build/fvp/synth/fvp.v"
-def = "build/fvp/layout/7_eco.def"
-gds = "build/fvp/final/fvp.gds"
+synth = "$build/synth/fvp.v"
+def = "$build/layout/7_eco.def"
+gds = "$build/final/fvp.gds"
 
 # timing modes
 [[mode]]
@@ -42,10 +46,46 @@ scheme = "synchroniser"
 from = ["bist_start"]
 reason = "asynchronous BIST start pin, synchronized on clk_core"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_cdc.request", "u_cmd_cdc.acknowledge", "u_status_cdc.request", "u_status_cdc.acknowledge"]
+reason = "request and acknowledge toggles of the two handshakes, each into a two-flop synchronizer"
 
-# Static drop is fed from the chip's bumps: each rail on a 50 um grid of points on its own
-# M9 straps (VDD straps at x = 8.2 + 50k, VSS at x = 30 + 50k), the two grids staggered.
-[power]
-mode = "func"
-sources.VDD = [["M9", 8.2, 25.0], ["M9", 8.2, 75.0], ["M9", 8.2, 125.0], ["M9", 8.2, 175.0], ["M9", 8.2, 225.0], ["M9", 8.2, 275.0], ["M9", 58.2, 25.0], ["M9", 58.2, 75.0], ["M9", 58.2, 125.0], ["M9", 58.2, 175.0], ["M9", 58.2, 225.0], ["M9", 58.2, 275.0], ["M9", 108.2, 25.0], ["M9", 108.2, 75.0], ["M9", 108.2, 125.0], ["M9", 108.2, 175.0], ["M9", 108.2, 225.0], ["M9", 108.2, 275.0], ["M9", 158.2, 25.0], ["M9", 158.2, 75.0], ["M9", 158.2, 125.0], ["M9", 158.2, 175.0], ["M9", 158.2, 225.0], ["M9", 158.2, 275.0]]
-sources.VSS = [["M9", 30.0, 50.0], ["M9", 30.0, 100.0], ["M9", 30.0, 150.0], ["M9", 30.0, 200.0], ["M9", 30.0, 250.0], ["M9", 80.0, 50.0], ["M9", 80.0, 100.0], ["M9", 80.0, 150.0], ["M9", 80.0, 200.0], ["M9", 80.0, 250.0], ["M9", 130.0, 50.0], ["M9", 130.0, 100.0], ["M9", 130.0, 150.0], ["M9", 130.0, 200.0], ["M9", 130.0, 250.0], ["M9", 180.0, 50.0], ["M9", 180.0, 100.0], ["M9", 180.0, 150.0], ["M9", 180.0, 200.0], ["M9", 180.0, 250.0]]
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_cdc.hold_data", "u_status_cdc.hold_data"]
+reason = "handshake data held stable while the request is open, taken on the enable that follows the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+reason = "core reset pin into the reset synchronizers of clk_core and hclk"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_regs.*"]
+reason = "AHB-Lite releases HRESETn synchronously to HCLK, and the register file samples the pin on hclk so that an address phase on the first edge after the release is held until the register file is out of reset; the pin is timed to hclk by its input delay"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+reason = "bus reset pin into the reset synchronizers of hclk and clk_core"
+
+# netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from hclk to clk_core"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[16]", "ahb_hrdata[19]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]"]
+reason = "read-data bits that no register sets: the ID register holds 0 there and every other register is narrower"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "AHB-Lite subordinate inputs that a register file with no wait on bursts or locks does not need; HTRANS bit 0 only tells SEQ from NONSEQ"
+
+
