@@ -41,9 +41,9 @@ model-check:
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# sign-off checks of the sources: lock, design and the testbench with its mutants
+# sign-off checks of the sources: lock, design, the testbench, its coverage and its mutants
 bench:
-	signoff run signoff/fvp.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/fvp.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # the whole sign-off from a clean build to GDS, with the project's own checks
 signoff: finish layout-check scan-shift four-state vt-mix

@@ -1167,6 +1167,14 @@ the result buffer's entries with clock gates instead of multiplexers. No
 logic is added to reach the estimate. Scan, the clock tree and timing repair
 bring the layout to about 34,000 cells.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit adac2e2. Synthesis of the frozen RTL gives
+25,165 standard cells and 6,898 flops, and 52% utilization gives an outline
+of 191.322 x 287.280 um, a die of 54,963 um\ :sup:`2`. A later change of the
+RTL needs a reason from a report, a review or a failing test.
+
 
 Estimates
 =========
