@@ -1,6 +1,6 @@
-==========================
+====================
 r01: first synthesis
-==========================
+====================
 
 The first synthesis of the whole RTL, at the slow corner with LVT and SLVT cells, kept registers
 and clock gating, set the planned size and the outline.

@@ -1,6 +1,6 @@
-=============
+==============
 r02: placement
-=============
+==============
 
 The designed floorplan with scan flops, clock gates, 5% OCV and 30 ps of setup uncertainty,
 through global placement, timing repair and detailed placement, with ideal clocks.

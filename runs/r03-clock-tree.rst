@@ -1,6 +1,6 @@
-======================
+=======================
 r03 and r04: clock tree
-======================
+=======================
 
 r03 took the SRAM clock pins off the tree and hung them on the nearest register leaf, with a
 buffer distance of 50 um and a hold margin of 15 ps.

@@ -1,6 +1,6 @@
-==========================
+===========================
 r07 and r08: the reset path
-==========================
+===========================
 
 After the ECO of r07 every end met at both corners but one: rst_core_n to res_tvalid missed
 setup by 4.6 ps at SS, in func and bist. res_tvalid is the valid register ANDed with the core

@@ -100,6 +100,46 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 55.0%
      - r05-reset-path.rst
+   * - r09
+     - 5ce04a3
+     - sign-off
+     - +26.3
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 55.0%
+     - r06-signoff-first.rst
+   * - r10
+     - cb4e32f
+     - drop only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.9%
+     - r07-drop.rst
+   * - r11
+     - cb4e32f
+     - sign-off
+     - +45.6
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 54.9%
+     - r08-signoff-pass.rst
+   * - r12
+     - 75a2465
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r09-mutants.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
