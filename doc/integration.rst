@@ -204,8 +204,9 @@ The block's static IR limit is 3% of 0.7 V, 21 mV on each rail, measured
 from its M9 supply pins to any cell or macro supply pin. This is the
 block's share of the drop. The drop of the chip's grid and bumps down to
 the block's M9 pins adds to it and belongs to the top's own budget. The
-block's analysis feeds each rail at points on M9 on a 50 um pitch, so the
-top's M9 grid must reach the block at least that densely.
+block's analysis feeds each rail from bumps on a 50 um pitch, each a 16 um
+pad on the block's M9 straps, so the top's bumps or grid must reach the
+block at least that densely.
 
 The power at the typical corner is an estimate of 32 mW for the macros
 (3.0 mW for each of the eight 256x256 macros and 1.0 mW for each of the

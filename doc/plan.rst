@@ -985,12 +985,14 @@ Power grid and IR drop
 
 The grid has M1 and M2 rails on every row, vertical M5 and horizontal M6
 straps over the core (0.12 and 0.288 um wide, each net every 5.4 um), M7
-straps (0.544 um, every 21.6 um) that bridge to the chip grid, and the chip
-grid on M8 and M9 (1.6 um, every 25 um), with the block's supply pins on
-M9. Over each macro, M5 straps every 2.7 um reach its M4 supply pins. Well
-taps are placed every 25 um, within the kit's 30 um. The static analysis
-feeds each rail at points on M9 on a 50 um pitch, which stand for the
-chip's bumps. Signals route on M1 to M7 only.
+straps (0.544 um, every 10.8 um) that bridge to the chip grid, and the chip
+grid on M8 and M9 (2 um, each net every 8 um, the widest and densest that
+their rules allow), with the block's supply pins on M9. Over each macro, M5
+straps every 2.7 um reach its M4 supply pins. Well taps are placed every
+25 um, within the kit's 30 um. The static analysis feeds each rail from the
+chip's bumps on a 50 um pitch, the two rails' grids staggered by half a
+pitch. A bump is a 16 um pad, taken as points every 4 um along each of its
+net's M9 straps under it. Signals route on M1 to M7 only.
 
 The specification's limit is 3% of 0.7 V, 21 mV on each rail, measured from
 the M9 supply pins. The power used for the analysis is 3.0 mW for each
@@ -1032,7 +1034,12 @@ grid's 5.4 um gives 0.1 mV. The M6 straps (1.3 ohm/um, 11 uA/um) fed every
 arrays there hold several cuts. A 256x256 macro draws about 4.3 mA, 1.5
 A/mm\ :sup:`2` over its area, within the density used here, so the macros
 are not hot spots in the estimate. The sign-off IR analysis uses the
-workload's activity for the logic and the macro powers above.
+workload's activity for the logic, and for each macro its Liberty power
+plus the estimate above: 5.5 + 1.0 mW for a 128x64 macro and 2.9 + 3.0 mW
+for a 256x256 macro, 99 of the 111 mW in all. It measures 1.96% (13.7 mV)
+at the worst pin, an estimate, next to the line-buffer macros (run r11 in
+``runs/``). The first grid (1.6 um straps every 25 um on M8 and M9, M7
+every 21.6 um, one point for each bump) read 7.7%.
 
 Vt mix
 ------
