@@ -58,3 +58,10 @@ and the sign-off's extraction reads a little worse than the flow's (+6.0 ps). Th
 rest on the typical-only SRAM views (every path to or from a macro, the macro power and the
 drop) are estimates. Not run by the sign-off: antenna rules (the kit has none), and the shift
 mode's crossings, which the command does not search.
+
+r13: ``make signoff`` from a clean checkout of commit 04d43f1 rebuilt every stage and ran the own
+checks and the whole sign-off in 22 minutes on 12 cores. It gave the same synthesized netlist and
+placed DEF, byte for byte, and the same figures, and its verdict was::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS fvp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

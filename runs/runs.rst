@@ -140,6 +140,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - n/a
      - n/a
      - r09-mutants.rst
+   * - r13
+     - 04d43f1
+     - sign-off
+     - +45.6
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 54.9%
+     - r08-signoff-pass.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
