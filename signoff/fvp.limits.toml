@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -73,3 +73,7 @@ max = 0
 [[goal]]
 figure = "bench_bist_cycles"
 max = 39999
+
+[[goal]]
+figure = "die_area_um2"
+max = 55000
