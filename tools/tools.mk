@@ -21,6 +21,10 @@ synth_run = mkdir -p $(1) && rm -rf $(1)/stages && \
   $(SYNTH) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
   || { tail -n 20 $(1)/synth.log; exit 1; }
 
+# worst slack line of the synthesis log
+# $(call synth_slack_line,OUT_DIR)
+synth_slack_line = grep -h "FLOW-040" $(1)/synth.log
+
 # rtl lint
 # $(call lint_run,TOP,RTL,MODELS,MACROS,CLOCK_GATE)
 lint_run = $(SYNTH) lint --rules chip --portable --rising-only --top $(1) \
