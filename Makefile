@@ -74,7 +74,7 @@ $(SYNTH_OUT)/inputs.sha256: FORCE
 $(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/inputs.sha256
 	@echo "synthesis of $(TOP) into $(SYNTH_OUT)"
 	@$(SYNTH_COMMAND)
-	@grep -h "FLOW-040" $(SYNTH_OUT)/synth.log
+	@$(call synth_slack_line,$(SYNTH_OUT))
 	@cat $(SYNTH_OUT)/units.txt
 
 # equivalence of the synthesized netlist with the rtl
