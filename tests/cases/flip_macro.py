@@ -9,8 +9,11 @@ with open(source) as inp, open(target, "w") as out:
     for line in inp:
         match = pattern.match(line.replace("\\/", "/"))
         if match:
-            line = re.sub(r"\) (N|FN) ;", ") %s ;" % ("FN" if match.group(2) == "N" else "N"), line)
+            before = match.group(2)
+            after = "FN" if before == "N" else "N"
+            line = re.sub(r"\) (N|FN) ;", ") %s ;" % after, line)
             flipped += 1
         out.write(line)
 if flipped != 1:
     sys.exit("%s: %d components named %s" % (source, flipped, instance))
+print("%s: %s to %s" % (instance, before, after))
