@@ -150,6 +150,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.9%
      - r08-signoff-pass.rst
+   * - r14
+     - 9178a99
+     - own-check faults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r14-own-check-faults.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
