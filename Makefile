@@ -46,8 +46,10 @@ bench:
 	signoff run signoff/fvp.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # the whole sign-off from a clean build to GDS, with the project's own checks
-signoff: finish layout-check scan-shift four-state vt-mix
-	signoff run signoff/fvp.toml -j 12 --out build/signoff/fvp
+# (make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv)
+SIGNOFF_ARGS ?=
+signoff: finish corner-timing layout-check scan-shift four-state vt-mix
+	signoff run signoff/fvp.toml -j 12 $(SIGNOFF_ARGS) --out build/signoff/fvp
 
 # sign-off's early checks of the constraints and taps on the placed design
 early: $(BUILD)/layout/4_place.odb
@@ -120,4 +122,5 @@ FORCE:
 
 -include flow/layout.mk
 -include flow/finish.mk
+-include flow/timing.mk
 -include scripts/checks.mk

@@ -4,6 +4,14 @@ source [file join [file dirname [info script]] timing.tcl]
 read_corner_libraries {SS FF}
 read_db $::env(LAYOUT_DIR)/6_final.odb
 set ::clock_tree_built 1
+
+# The port budgets are set against a register clock pin near the tree's mean arrival, which the
+# constraints pick when they are read. They are read after the extracted wires, as sign-off reads
+# them. Picked on unextracted wires, the reference read hold at FF 3.8 ps better and hid misses at
+# the ports.
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(LAYOUT_DIR)/6_final.spef
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
@@ -11,9 +19,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(LAYOUT_DIR)/6_final.spef
-}
 if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
   source $::env(ECO_HOOK)
 }
@@ -42,10 +47,14 @@ proc net_pins {block} {
 }
 
 # repair of the last violations
-# Hold is repaired to zero slack here, since the earlier stages kept their margin for these wires.
-# Cells that the repair leaves as they were are locked while the new ones are legalized, so that
-# only new and resized cells move.
-set failing [llength [find_timing_paths -path_delay min_max -group_path_count 1 -slack_max 0]]
+# Hold is repaired to a margin of 4 ps. On one layout this session read hold 1.1 ps better than
+# sign-off at FF and 1.6 ps better at SS, since its extraction and its two-corner pick of the
+# port reference pins differ from sign-off's one corner a session, and the rerouted nets move a
+# little more. Cells that the repair leaves as they were are locked while the new ones are
+# legalized, so that only new and resized cells move.
+set eco_hold_margin 4
+set failing [llength [find_timing_paths -path_delay min -group_path_count 1 -slack_max $eco_hold_margin]]
+incr failing [llength [find_timing_paths -path_delay max -group_path_count 1 -slack_max 0]]
 if {$failing > 0} {
   set pins_before [net_pins $block]
   remove_fillers
@@ -56,7 +65,7 @@ if {$failing > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $eco_hold_margin
 
   set unchanged [dict create]
   foreach inst [$block getInsts] {

@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] timing.tcl]
+
+# one corner and one sign-off mode a session, on the extracted wires of the final database, so that
+# the port reference pins and the corner's delays are picked as sign-off picks them
+set corner $::env(CORNER)
+set mode $::env(MODE)
+read_corner_libraries [list $corner]
+read_db $::env(LAYOUT_DIR)/7_eco.odb
+read_spef $::env(LAYOUT_DIR)/7_eco.spef
+set ::clock_tree_built 1
+read_sdc constraints/fvp_$mode.sdc
+set_propagated_clock [all_clocks]
+
+report_slack_summary $::env(LAYOUT_DIR)/8_timing_${mode}_$corner.rpt
