@@ -160,6 +160,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - n/a
      - n/a
      - r14-own-check-faults.rst
+   * - r16
+     - fc8340c
+     - ECO, sign-off timing
+     - +45.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 54.9%
+     - r16-hold-correlation.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
