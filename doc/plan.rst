@@ -579,6 +579,64 @@ its inputs need little hold repair. Port budgets count from the mean
 arrival of the clock at the registers, so the skew bound also bounds the
 offset of each port register.
 
+The table gives the insertion delay of each tree in the routed layout with
+extracted parasitics, over the clock pins of its registers, in the func
+mode (run r16). The bist and shift modes give the same arrivals. The macro
+clock pins are not counted, and the spread is the latest arrival less the
+earliest.
+
+.. list-table:: Clock insertion delay (run r16)
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Clock
+     - Corner
+     - Register clock pins
+     - Mean insertion delay
+     - Earliest to latest
+     - Spread
+   * - ``clk_core``
+     - SS
+     - 6,641
+     - 256.7 ps
+     - 242.0 to 273.4 ps
+     - 31.4 ps
+   * - ``clk_core``
+     - TT
+     - 6,641
+     - 190.4 ps
+     - 179.3 to 203.2 ps
+     - 23.9 ps
+   * - ``clk_core``
+     - FF
+     - 6,641
+     - 153.8 ps
+     - 143.2 to 164.4 ps
+     - 21.1 ps
+   * - ``hclk``
+     - SS
+     - 258
+     - 137.9 ps
+     - 133.9 to 142.6 ps
+     - 8.7 ps
+   * - ``hclk``
+     - TT
+     - 258
+     - 105.1 ps
+     - 101.5 to 108.3 ps
+     - 6.8 ps
+   * - ``hclk``
+     - FF
+     - 258
+     - 86.0 ps
+     - 82.1 to 88.9 ps
+     - 6.8 ps
+
+In the same run the largest offset of a port register from the mean
+arrival is 14.7 ps on ``clk_core`` and 4.8 ps on ``hclk`` at SS in the func
+mode (15.2 ps on ``clk_core`` in shift), and the worst slew at a register
+clock pin is 34.9 ps at TT.
+
 Clock gating
 ------------
 
@@ -794,191 +852,264 @@ macros sit flush with the edge with their pins on tracks.
 
    * - Figure
      - Architecture estimate
-     - First synthesis
+     - As built (run r11)
    * - Standard cells
      - 38,600 cells, 5,900 um\ :sup:`2`
-     - 25,401 cells, 3,959 um\ :sup:`2`
+     - 25,165 cells, 3,955 um\ :sup:`2`
    * - Macros
      - 24,591 um\ :sup:`2`
      - 24,591 um\ :sup:`2`
    * - Area A at 52%
      - 58,637 um\ :sup:`2`
-     - 54,904 um\ :sup:`2`
+     - 54,896 um\ :sup:`2`
    * - Width W
      - 197.7 um
      - 191.322 um
    * - Height H
      - 295.9 um
      - 287.280 um
+   * - Die
+     - 58,499 um\ :sup:`2`
+     - 54,963 um\ :sup:`2`, utilization 51.9%
    * - Middle band
      - 104.0 um
      - 96.096 um
 
-Each 1,000 um\ :sup:`2` of standard cells adds 1,923 um\ :sup:`2` of
-outline, about 3.2 um of width and 4.9 um of height. At the requirement's
-50,000 cells with the estimate's mean cell of 0.153 um\ :sup:`2`, the
-outline would be about 203 x 305 um. The positions below are given for the
-architecture's example of 198 x 297 um, and follow the rules in the second
-column for any other outline.
+The built outline is that of the frozen RTL, from the floorplan stage of
+the layout of commit cb4e32f. The first synthesis (run r01, 25,401 cells
+and 3,959 um\ :sup:`2`) gave the same outline. Each 1,000 um\ :sup:`2` of
+standard cells adds 1,923 um\ :sup:`2` of outline, about 3.2 um of width
+and 4.9 um of height. At the requirement's 50,000 cells with the
+estimate's mean cell of 0.153 um\ :sup:`2`, the outline would be about
+203 x 305 um.
 
 Regions
 -------
 
-All positions are from the lower-left corner. Vertical positions scale
-with the height and are rounded down to the M4 pitch, and the columns of
-the macro rows are fixed from x = 2.
+All positions are in um from the lower-left corner. The rules in the second
+column give every position from the outline. Vertical positions scale with
+the height and are rounded down to the M4 pitch, and the columns of the
+macro rows are fixed from x = 2. Channel A runs from x 35.25 to 55.25 and
+channel B from x 121.75 to 141.75. The logic regions have no fence, so the
+placer puts the logic by its connections, and their bounds below are those
+of the free area between the macros.
 
 .. list-table:: Regions
    :header-rows: 1
-   :widths: 16 42 20 22
+   :widths: 16 36 26 22
 
    * - Region
      - Rule
-     - At 198 x 297 um
+     - As built
      - Contents
    * - North row
      - Flush with the north edge.
-     - y 213 to 297, x 2 to 175
+     - y 203.280 to 287.280, x 2 to 175
      - S4, channel A, S5, S6, channel B, S7.
    * - South row
      - Lower edge at 24/297 of the height.
-     - y 24 to 108, x 2 to 175
+     - y 23.184 to 107.184, x 2 to 175
      - S0 to S3 below S4 to S7.
    * - South band
      - Below the south row.
-     - y 0 to 24
+     - y 0 to 23.184
      - Register file, crossings, BIST controller, reset synchronizers,
        south pins.
    * - Middle band
      - Between the two rows.
-     - y 108 to 213
+     - y 107.184 to 203.280
      - Front end, color delay, state update, back end.
    * - Front end
      - West of channel A. Line macros from 125/297 of the height.
-     - x 2 to 35
-     - Input register, sequencer, line buffers at y 125 to 192.2,
-       sharpness.
+     - x 0 to 35.25, line macros at y 120.864 to 188.064
+     - Input register, sequencer, line buffers, sharpness.
    * - Color delay
-     - 2 um below the north row, centred between the channel mouths.
-     - x 57.8 to 119.2, y 177.4 to 211
+     - 2 um below the north row, rounded down, centred between the channel
+       mouths.
+     - x 57.78 to 119.22, y 167.664 to 201.264
      - Four color macros in two facing pairs.
    * - State update
      - Between the mouths of channels A and B, below the color row.
-     - x 55 to 122, y 108 to 177
+     - x 55.25 to 121.75, y 107.184 to 167.664
      - Token pipeline, write registers, final OR of the bank mux.
    * - Keep-out
      - Centre at (0.40 W, 0.45 H).
-     - centre (79.2, 133.65)
+     - centre (76.529, 129.276)
      - The chip's process and temperature monitor.
    * - Back end
      - East of channel B.
-     - x 142 to 198, y 108 to 213
+     - x 141.75 to 191.322, y 107.184 to 203.280
      - Fit lanes, result buffer, output register, east pins.
 
-.. list-table:: Macro placement at 198 x 297 um
+Macro placement
+---------------
+
+Every macro is placed by the floorplan and fixed. The placement below is
+that of the floorplan stage of run r11, and the ECO layout of run r16 has
+the same. R0 and MY appear in the DEF as N and FN. The pins of every macro
+lie on M4 along one side edge, the west edge in R0 and the east edge in MY.
+
+.. list-table:: Macro placement (run r11)
    :header-rows: 1
-   :widths: 20 40 20 20
+   :widths: 14 40 14 32
 
    * - Macros
      - Lower-left corners (um)
      - Orientation
      - Pins face
    * - S4, S0
-     - (2, 213), (2, 24)
+     - (2, 203.280), (2, 23.184)
      - MY
-     - channel A
+     - channel A, east edge
    * - S5, S1
-     - (55.25, 213), (55.25, 24)
+     - (55.25, 203.280), (55.25, 23.184)
      - R0
-     - channel A
+     - channel A, west edge
    * - S6, S2
-     - (88.5, 213), (88.5, 24)
+     - (88.5, 203.280), (88.5, 23.184)
      - MY
-     - channel B
+     - channel B, east edge
    * - S7, S3
-     - (141.75, 213), (141.75, 24)
+     - (141.75, 203.280), (141.75, 23.184)
      - R0
-     - channel B
+     - channel B, west edge
    * - L0, L1
-     - (2, 125), (24.36, 125)
+     - (2, 120.864), (24.36, 120.864)
      - MY, R0
-     - their 14 um channel
+     - their channel, x 10.36 to 24.36
    * - L2, L3
-     - (2, 158.6), (24.36, 158.6)
+     - (2, 154.464), (24.36, 154.464)
      - MY, R0
-     - their 14 um channel
+     - the same channel
    * - C0, C1
-     - (57.78, 177.4), (80.14, 177.4)
+     - (57.78, 167.664), (80.14, 167.664)
      - MY, R0
-     - their 14 um channel
+     - their channel, x 66.14 to 80.14
    * - C2, C3
-     - (88.5, 177.4), (110.86, 177.4)
+     - (88.5, 167.664), (110.86, 167.664)
      - MY, R0
-     - their 14 um channel
+     - their channel, x 96.86 to 110.86
 
-The pins of every macro lie on M4 along one side edge, the west edge in R0
-and the east edge in MY. On a state macro the read data take the lowest 37
-um of the 84 um edge, the write data the next 37 um, and address and
-control the top 8 um. The two macros of a pair face a 20 um channel that
-holds both collars, both bypasses and the pair OR of the read data. In the
-north row the read data lie at the channel mouth, next to the middle band.
-In the south row they lie at the far end of the channel, up to 84 um from
-its mouth, and the address and control pins lie at the mouth.
+On a state macro the read data take the lowest 37 um of the 84 um edge,
+the write data the next 37 um, and address and control the top 8 um. The
+two macros of a pair face a 20 um channel that holds both collars, both
+bypasses and the pair OR of the read data. In the north row the read data
+lie at the channel mouth, next to the middle band. In the south row they
+lie at the far end of the channel, up to 84 um from its mouth, and the
+address and control pins lie at the mouth.
 
 A channel carries 256 read bits (after the pair OR), the 256-bit write bus
 that all eight state macros share, the address, two enables for each
 macro, the BIST bus and two mismatch flags, about 550 signals. In 20 um
 there are 555 vertical tracks on M3, 416 on M5 and 312 on M7, 1,283 in all,
 so the channel uses about 43% of its vertical tracks. The buses of the
-north row run down beside the color row (x 35 to 55 and x 122 to 142) into
-the state update region, and those of the south row run up into it. With
-the read register of the state update near (88, 160) um, each of the four
-channel mouths is about 96 um of wire away from it.
+north row run down the channels into the state update region, and those of
+the south row run up into it. As placed (run r11), the 256 read registers
+of the state update (``old_state``) lie at x 104 to 135 and y 140 to 183,
+centred at (121.1, 160.0), so the channel mouths are from about 55 um
+(channel B, north row) to about 130 um (channel A, south row) away from
+that centre, counted along x and y.
 
 Keep-out
 --------
 
 The chip's process and temperature monitor is 20 x 20 um, with a halo of 2
-um. Its centre is at 40% of the width and 45% of the height, (79.2, 133.65)
-um for the example outline, so the blocked square runs from (67.2, 121.65)
-to (91.2, 145.65). It holds a placement blockage and routing obstructions
-on M1 to M4, all 24 x 24 um, and the rows that cross it are cut at its
-edges. It lies in the state update region between the mouths of channels A
-and B, so the read and write buses pass around it on M1 to M4 or over it on
-M5 to M7. The M1 and M2 rails stop at its edge, and the M5 to M9 straps
-cross it.
+um. Its centre is at 40% of the width and 45% of the height, rounded to the
+database unit (1 nm), so the blocked square runs from (64.529, 117.276) to
+(88.529, 141.276) in the layout (run r11). It holds a placement blockage
+and routing obstructions on M1 to M4, all 24 x 24 um, and the rows that
+cross it are cut at its edges. It lies in the state update region between
+the mouths of channels A and B, so the read and write buses pass around it
+on M1 to M4 or over it on M5 to M7. The M1 and M2 rails stop at its edge,
+and the M5 to M9 straps cross it.
 
 Pins
 ----
 
-.. list-table:: Pin edges
+West and east pins are held to the middle band (y 107.184 to 203.280) and
+south pins to the south edge, with none within 2 um of a corner. Within
+these spans the pin placer puts each pin near its logic. Neighbouring pins
+are 0.096 um (two M4 tracks) or a multiple of it apart on the west and east
+edges, and 0.072 um (two M3 tracks) or a multiple of it on the south edge.
+``pix_tdata`` and ``res_tdata`` are placed in bit order, bit 0 lowest, at
+the least pitch. The table gives the pins of the floorplan of run r11,
+which the later stages and the ECO layout of run r16 keep.
+
+.. list-table:: Pins as placed (run r11)
    :header-rows: 1
-   :widths: 12 38 12 38
+   :widths: 10 50 10 8 22
 
    * - Edge
      - Pins
      - Count
-     - Place
+     - Layer
+     - Span along the edge (um)
    * - West
-     - ``pix_*``
-     - 100
-     - Along the middle band, about 1.05 um apart, on M4.
+     - ``pix_tuser``, ``pix_tlast``, ``pix_tvalid``, ``pix_tready``
+     - 4
+     - M4
+     - y 142.284 to 144.780
+   * - West
+     - ``pix_tdata[95:0]``
+     - 96
+     - M4
+     - y 172.716 to 181.836
    * - East
-     - ``res_*``
-     - 164
-     - Along the middle band, about 0.64 um apart, on M4.
+     - ``res_tvalid``, ``res_tuser``
+     - 2
+     - M4
+     - y 134.316 and 136.812
+   * - East
+     - ``res_tdata[159:0]``
+     - 160
+     - M4
+     - y 136.908 to 152.172
+   * - East
+     - ``res_tlast``, ``res_tready``
+     - 2
+     - M4
+     - y 152.268 and 152.364
    * - South
-     - ``ahb_*`` (94), clocks, resets, ``test_mode``, ``scan_en``,
-       ``scan_*`` (24), ``bist_*`` (3)
-     - 127
-     - Along the whole edge, about 1.5 um apart, on M3.
+     - ``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``,
+       ``ahb_htrans[0]``, ``scan_in[5:0]``, ``scan_in[11:10]``
+     - 17
+     - M3
+     - x 2.025 to 3.177
+   * - South
+     - ``test_mode``
+     - 1
+     - M3
+     - x 17.145
+   * - South
+     - ``bist_fail``, ``bist_done``
+     - 2
+     - M3
+     - x 94.617 and 95.697
+   * - South
+     - The other 85 ``ahb_*`` pins, ``clk_core``, ``hclk``,
+       ``rst_core_n``, ``hresetn``, ``bist_start``, ``scan_out[11:0]``
+     - 102
+     - M3
+     - x 99.657 to 116.865
+   * - South
+     - ``scan_en``
+     - 1
+     - M3
+     - x 130.689
+   * - South
+     - ``scan_in[9:6]``
+     - 4
+     - M3
+     - x 189.081 to 189.297
    * - North
-     - none
+     - none (it abuts the DRAM controller)
      - 0
-     - It abuts the DRAM controller.
+     -
+     -
 
-``pix_tdata`` and ``res_tdata`` are placed in bit order, and no pin lies
-within 2 um of a corner. The supply pins are on M9.
+The supply pins are the M9 straps of the chip grid, 2 um wide over the
+whole height: 23 for VDD at x 8.6 to 184.6 and 24 for VSS at x 5.0 to
+189.0, each net every 8 um.
 
 Power grid and IR drop
 ----------------------
@@ -989,19 +1120,27 @@ straps (0.544 um, every 10.8 um) that bridge to the chip grid, and the chip
 grid on M8 and M9 (2 um, each net every 8 um, the widest and densest that
 their rules allow), with the block's supply pins on M9. Over each macro, M5
 straps every 2.7 um reach its M4 supply pins. Well taps are placed every
-25 um, within the kit's 30 um. The static analysis feeds each rail from the
-chip's bumps on a 50 um pitch, the two rails' grids staggered by half a
-pitch. A bump is a 16 um pad, taken as points every 4 um along each of its
-net's M9 straps under it. Signals route on M1 to M7 only.
+25 um, within the kit's 30 um. Signals route on M1 to M7 only.
+
+The static analysis feeds each rail at points that stand for the chip's
+bumps. The bumps of each rail lie on a 50 um grid, and the VSS grid is
+offset from the VDD grid by half a pitch in x and in y. A bump is a 16 um
+pad, taken as points every 4 um along each of its net's M9 straps under
+it. On the built grid the VDD pads are centred at x 8.6, 58.6, 108.6 and
+158.6 and y 25 to 275 (24 pads, 210 points), and the VSS pads at x 33.6,
+83.6, 133.6 and 183.6 and y 50 to 250 (20 pads, 200 points).
+``scripts/bump_sources.py`` writes these points from the routed DEF into
+the sign-off configuration.
 
 The specification's limit is 3% of 0.7 V, 21 mV on each rail, measured from
-the M9 supply pins. The power used for the analysis is 3.0 mW for each
-256x256 macro and 1.0 mW for each 128x64 macro (32 mW in all, estimates
-from the abstract SRAM models) and about 25 mW for the logic at the typical
-corner (an estimate until the workload's activity is annotated), so 57 mW
-over 0.059 mm\ :sup:`2`, about 1 W/mm\ :sup:`2` or 1.4 A/mm\ :sup:`2`.
+the M9 supply pins. The grid was sized before layout from the
+architecture's power estimate: 3.0 mW for each 256x256 macro and 1.0 mW for
+each 128x64 macro (32 mW in all, from the abstract SRAM models) and about
+25 mW for the logic at the typical corner, so 57 mW over 0.059
+mm\ :sup:`2`, about 1 W/mm\ :sup:`2` or 1.4 A/mm\ :sup:`2`. The budget
+below is taken at 2 A/mm\ :sup:`2` from that estimate.
 
-.. list-table:: IR budget for each rail (estimates at 2 A/mm\ :sup:`2`)
+.. list-table:: IR budget for each rail (planning estimates at 2 A/mm\ :sup:`2`)
    :header-rows: 1
    :widths: 50 20 30
 
@@ -1031,15 +1170,42 @@ A/mm\ :sup:`2` (i about 1.1 uA/um), 3 mV would allow P up to 28 um, and the
 grid's 5.4 um gives 0.1 mV. The M6 straps (1.3 ohm/um, 11 uA/um) fed every
 21.6 um drop 0.8 mV, and the M7 straps (0.74 ohm/um, 43 uA/um) fed every
 25 um drop 2.5 mV. Each M7 to M8 crossing carries about 1.1 mA, so the via
-arrays there hold several cuts. A 256x256 macro draws about 4.3 mA, 1.5
-A/mm\ :sup:`2` over its area, within the density used here, so the macros
-are not hot spots in the estimate. The sign-off IR analysis uses the
-workload's activity for the logic, and for each macro its Liberty power
-plus the estimate above: 5.5 + 1.0 mW for a 128x64 macro and 2.9 + 3.0 mW
-for a 256x256 macro, 99 of the 111 mW in all. It measures 1.96% (13.7 mV)
-at the worst pin, an estimate, next to the line-buffer macros (run r11 in
-``runs/``). The first grid (1.6 um straps every 25 um on M8 and M9, M7
-every 21.6 um, one point for each bump) read 7.7%.
+arrays there hold several cuts.
+
+The sign-off analysis takes the power of the sustained workload at the
+typical corner in the func mode, with the simulated activity for the logic,
+and charges each macro its Liberty power plus the specification's estimate
+above. The activity comes from a simulation without cell delays, so glitch
+power is not counted. Every figure but the standard cells' rests on the
+SRAM models and is an estimate.
+
+.. list-table:: Power and static drop at the typical corner (run r11)
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Standard cells (clock 2.0, sequential 4.3, combinational 5.5 mW)
+     - 11.8 mW
+   * - Eight 128x64 macros (Liberty 44.2 mW, estimate 8 x 1.0 mW)
+     - 52.2 mW, estimate
+   * - Eight 256x256 macros (Liberty 23.2 mW, estimate 8 x 3.0 mW)
+     - 47.2 mW, estimate
+   * - Total
+     - 111.3 mW, estimate, 2.0 W/mm\ :sup:`2` over the die
+   * - Worst drop on VDD
+     - 1.50% (10.5 mV), estimate, at (12.609, 177.66) between L2 and L3
+   * - Worst drop on VSS
+     - 1.96% (13.7 mV), estimate, at L2 (6.18, 171.024)
+
+The total is about twice the architecture's estimate, mostly because the
+macros' Liberty power (67.4 mW) comes on top of the specification's 32 mW,
+and the mean current density over the die, about 2.9 A/mm\ :sup:`2`,
+exceeds the 2 A/mm\ :sup:`2` of the budget. A 128x64 macro draws 6.5 mW
+(9.3 mA) on 281 um\ :sup:`2` and a 256x256 macro 5.9 mW (8.4 mA) on 2,793
+um\ :sup:`2`, so the densest current and the worst drop of each rail lie at
+the line-buffer macros. The first grid (1.6 um straps every 25 um on M8 and
+M9, M7 every 21.6 um, one point for each bump) read 7.7% (run r09).
 
 Vt mix
 ------
@@ -1115,13 +1281,16 @@ its typical-only model and are estimates.
      - T + 4 <= RESULT_DEPTH
 
 The read path's 180 um of wire exceeds the 150 um that the architecture
-allowed and still leaves 430 ps. The macro's hold time of 50 ps (plus
-10%) at every corner calls for hold repair on the short paths from the
-collar to the macro, which the macro clock pins on the register tree keep
-small. With a minimum input delay of 0, the hold check at an input register
-asks for a pin path longer than that register's offset from the mean
-arrival plus its hold time, which the tree's skew bound of 40 ps keeps
-small.
+allowed and still leaves 430 ps. As placed, the centre of the read
+registers lies up to about 130 um from a channel mouth (section Macro
+placement), more than the 96 um budgeted, and the worst setup slack at
+those registers is +199 ps at SS, an estimate (run r11). The macro's hold
+time of 50 ps (plus 10%) at every corner calls for hold repair on the short
+paths from the collar to the macro, which the macro clock pins on the
+register tree keep small. With a minimum input delay of 0, the hold check
+at an input register asks for a pin path longer than that register's offset
+from the mean arrival plus its hold time, which the tree's skew bound of 40
+ps keeps small.
 
 Size
 ----
@@ -1177,10 +1346,9 @@ bring the layout to about 34,000 cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit adac2e2. Synthesis of the frozen RTL gives
-25,165 standard cells and 6,898 flops, and 52% utilization gives an outline
-of 191.322 x 287.280 um, a die of 54,963 um\ :sup:`2`. A later change of the
-RTL needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit adac2e2. Its synthesis has 6,898 flops, as the
+first synthesis, and sets the built outline of section Outline. A later
+change of the RTL needs a reason from a report, a review or a failing test.
 
 
 Estimates
@@ -1188,6 +1356,6 @@ Estimates
 
 These figures rest on the abstract, typical-only SRAM models and are
 estimates: the macro clock-to-output and setup times in the state read and
-write budgets, the macro powers (3.0 and 1.0 mW) and the IR figures that
-use them, the macro part of the power estimate, and every timing slack of
-a path that starts or ends at a macro.
+write budgets, the macro powers (their Liberty power and the
+specification's 3.0 and 1.0 mW), the total power and the static drop that
+use them, and every timing slack of a path that starts or ends at a macro.
