@@ -287,7 +287,9 @@ The only combinational paths from an input to an output are the reset
 terms: ``rst_core_n`` to ``pix_tready`` and ``res_tvalid``, and
 ``hresetn`` to ``ahb_hreadyout``. ``test_mode`` and ``scan_en`` are held
 constant in each timing mode. The budgets that these delays leave inside the block are
-derived in *FVP stack processor plan*, section Budgets.
+derived in *FVP stack processor plan*, section Budgets, and the mean clock
+arrival that they count from is given for each clock and corner in its
+section Clock trees.
 
 
 Pixel input
@@ -570,24 +572,99 @@ BIST register map
 
 .. list-table:: Macro numbers
    :header-rows: 1
-   :widths: 12 14 40 34
+   :widths: 8 8 42 20 22
 
    * - Macro i
      - Name
      - Instance
+     - Lower-left corner (um)
      - Words
-   * - 0 to 7
-     - S0 to S7
-     - ``u_state_update/u_bank_<i>/u_macro``
-     - 256 x 256, state words with w mod 8 = i
-   * - 8 to 11
-     - L0 to L3
-     - ``u_line_buffer/u_line_<i-8>/u_macro``
-     - 128 x 64, luma line buffers
-   * - 12 to 15
-     - C0 to C3
-     - ``u_color_delay/u_color_<i-12>/u_macro``
+   * - 0
+     - S0
+     - ``u_state_update.u_bank_0.u_macro``
+     - (2, 23.184)
+     - 256 x 256, state words with w mod 8 = 0
+   * - 1
+     - S1
+     - ``u_state_update.u_bank_1.u_macro``
+     - (55.25, 23.184)
+     - 256 x 256, state words with w mod 8 = 1
+   * - 2
+     - S2
+     - ``u_state_update.u_bank_2.u_macro``
+     - (88.5, 23.184)
+     - 256 x 256, state words with w mod 8 = 2
+   * - 3
+     - S3
+     - ``u_state_update.u_bank_3.u_macro``
+     - (141.75, 23.184)
+     - 256 x 256, state words with w mod 8 = 3
+   * - 4
+     - S4
+     - ``u_state_update.u_bank_4.u_macro``
+     - (2, 203.280)
+     - 256 x 256, state words with w mod 8 = 4
+   * - 5
+     - S5
+     - ``u_state_update.u_bank_5.u_macro``
+     - (55.25, 203.280)
+     - 256 x 256, state words with w mod 8 = 5
+   * - 6
+     - S6
+     - ``u_state_update.u_bank_6.u_macro``
+     - (88.5, 203.280)
+     - 256 x 256, state words with w mod 8 = 6
+   * - 7
+     - S7
+     - ``u_state_update.u_bank_7.u_macro``
+     - (141.75, 203.280)
+     - 256 x 256, state words with w mod 8 = 7
+   * - 8
+     - L0
+     - ``u_line_buffer.u_line_0.u_macro``
+     - (2, 120.864)
+     - 128 x 64, luma line buffer
+   * - 9
+     - L1
+     - ``u_line_buffer.u_line_1.u_macro``
+     - (24.36, 120.864)
+     - 128 x 64, luma line buffer
+   * - 10
+     - L2
+     - ``u_line_buffer.u_line_2.u_macro``
+     - (2, 154.464)
+     - 128 x 64, luma line buffer
+   * - 11
+     - L3
+     - ``u_line_buffer.u_line_3.u_macro``
+     - (24.36, 154.464)
+     - 128 x 64, luma line buffer
+   * - 12
+     - C0
+     - ``u_color_delay.u_color_0.u_macro``
+     - (57.78, 167.664)
      - 128 x 64, color delay
+   * - 13
+     - C1
+     - ``u_color_delay.u_color_1.u_macro``
+     - (80.14, 167.664)
+     - 128 x 64, color delay
+   * - 14
+     - C2
+     - ``u_color_delay.u_color_2.u_macro``
+     - (88.5, 167.664)
+     - 128 x 64, color delay
+   * - 15
+     - C3
+     - ``u_color_delay.u_color_3.u_macro``
+     - (110.86, 167.664)
+     - 128 x 64, color delay
+
+The instance names are those of the flat hand-off netlist, in which each
+keeps its RTL path with dots as one escaped name. The names S0 to C3 and
+the corners are those of the floorplan in *FVP stack processor plan*,
+section Macro placement, as built (run r11). A macro's number is its bit
+in BIST_FAIL and the i of its BIST_ADDR_i.
 
 A run clears BIST_FAIL, every BIST_ADDR_i, ``bist_done`` and ``bist_fail``
 when it starts. A macro's fail bit is set at its first read mismatch, and
