@@ -70,7 +70,8 @@
       "+test=resets +seed=2 +bus_period_ns=3.9713 +verilator+rand+reset+1",
       "+test=backpressure +seed=2 +bus_period_ns=4.021",
       "+test=backpressure +seed=3 +case=workload",
-      "+test=framing"
+      "+test=framing",
+      "+test=collision"
     ]
   },
   "spec": "doc/plan.rst",

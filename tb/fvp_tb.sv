@@ -50,6 +50,8 @@ module fvp_tb;
   logic rst_core_n = 1'b1;
   logic hresetn = 1'b1;
   longint core_cycle = 0;
+  realtime core_edge_time = 0.0;
+  int hclk_cycle = 0;
 
   // pixel input
   logic [95:0] pix_tdata = '0;
@@ -259,6 +261,11 @@ module fvp_tb;
   // clocks
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    hclk_cycle <= hclk_cycle + 1;
   end
 
   // pixel source
@@ -497,6 +504,9 @@ module fvp_tb;
   int bist_done_rises = 0;
   int bist_done_falls = 0;
   longint bist_done_rise_cycle = 0;
+  longint bist_done_fall_cycle = 0;
+  realtime bist_done_rise_time = 0.0;
+  realtime bist_done_fall_time = 0.0;
   bit bist_run_open = 1'b0;
 
   always @(negedge clk_core) begin
@@ -507,10 +517,13 @@ module fvp_tb;
       if (bist_done === 1'b1 && bist_done_last !== 1'b1) begin
         bist_done_rises++;
         bist_done_rise_cycle = core_cycle;
+        bist_done_rise_time = core_edge_time;
         bist_run_open = 1'b0;
       end
       if (bist_done === 1'b0 && bist_done_last === 1'b1) begin
         bist_done_falls++;
+        bist_done_fall_cycle = core_cycle;
+        bist_done_fall_time = core_edge_time;
         bist_run_open = 1'b1;
       end
 
@@ -523,6 +536,15 @@ module fvp_tb;
       bist_run_open = 1'b0;
     end
     bist_done_last = bist_done;
+  end
+
+  // first rise of pix_tready after the mark is cleared, for the START latency
+  longint ready_rise_cycle = 0;
+
+  always @(negedge clk_core) begin
+    if (ready_rise_cycle < 0 && pix_tready === 1'b1) begin
+      ready_rise_cycle = core_cycle;
+    end
   end
 
   // protocol checkers
@@ -589,6 +611,7 @@ module fvp_tb;
   bit op_resp [0:7];
   int op_waits [0:7];
   int op_sample_edge [0:7];
+  realtime op_done_time [0:7];
   realtime bus_release_time = -1000.0;
 
   function automatic bit bus_mapped(input logic [11:0] address);
@@ -665,6 +688,7 @@ module fvp_tb;
         if (data_index >= 0) begin
           op_rdata[data_index] = hrdata_s;
           op_resp[data_index] = hresp_s;
+          op_done_time[data_index] = $realtime - bus_skew;
         end
         if (address_index < count) begin
           data_index = address_index;
@@ -1796,6 +1820,385 @@ module fvp_tb;
     expect_frame_error(1'b0, "a clean stack");
   endtask
 
+  // START against a bist_start edge, the pin rising at an offset in clk_core cycles from the
+  // first clk_core edge after the START write completes. Offset -8 follows the write's address
+  // phase, and at offset 3 the synchronized edge comes after pix_tready has opened, which takes 3
+  // to 4 edges for the START and 2 more, so each pass meets the START's cycle in the core once.
+  // The passes place the write on each hclk cycle of the 3-cycle status rhythm, so that some
+  // status capture falls in every clk_core cycle around the end of a run.
+  localparam int SWEEP_FIRST = -8;
+  localparam int SWEEP_LAST = 3;
+  localparam int SWEEP_PASSES = 3;
+  localparam int SWEEP_STEPS = (SWEEP_LAST - SWEEP_FIRST + 1) * SWEEP_PASSES;
+  localparam int POLL_LIMIT = 6000;
+  localparam real STATUS_AGE_NS = 27.0;
+
+  int step_pass [0:SWEEP_STEPS-1];
+  int step_offset [0:SWEEP_STEPS-1];
+  longint step_first_edge [0:SWEEP_STEPS-1];
+  longint step_pin_edge [0:SWEEP_STEPS-1];
+  int step_falls [0:SWEEP_STEPS-1];
+  int step_rises [0:SWEEP_STEPS-1];
+  longint step_fall [0:SWEEP_STEPS-1];
+  longint step_rise [0:SWEEP_STEPS-1];
+  longint step_ready [0:SWEEP_STEPS-1];
+  longint step_first_beat [0:SWEEP_STEPS-1];
+  int step_results [0:SWEEP_STEPS-1];
+  int step_reads [0:SWEEP_STEPS-1];
+  int step_active_reads [0:SWEEP_STEPS-1];
+  int step_between_reads [0:SWEEP_STEPS-1];
+  int step_busy_reads [0:SWEEP_STEPS-1];
+  real status_age_most = 0.0;
+
+  // STATUS read on every hclk cycle from the START write until the stack has given its last
+  // result and CORE_READY is back
+  task automatic poll_collision_window(input int step, input int falls, input int rises);
+    logic [31:0] status;
+    logic [2:0] state;
+    bit presenting;
+    bit in_data;
+    bit seen_active;
+    bit seen_busy;
+    bit stack_over;
+    bit ready_seen;
+    bit first_active;
+    bit first_over;
+    int reads;
+    int reads_done;
+    int ready_reads;
+    string stage;
+    realtime read_time;
+    real age;
+    seen_active = 1'b0;
+    seen_busy = 1'b0;
+    stack_over = 1'b0;
+    ready_seen = 1'b0;
+    first_active = 1'b1;
+    first_over = 1'b1;
+    reads = 0;
+    reads_done = 0;
+    ready_reads = 0;
+    step_active_reads[step] = 0;
+    step_between_reads[step] = 0;
+    step_busy_reads[step] = 0;
+    op_write[0] = 1'b0;
+    op_address[0] = ADDR_STATUS;
+    op_size[0] = SIZE_WORD;
+    bus_present(0);
+    presenting = 1'b1;
+    in_data = 1'b0;
+    while (presenting || in_data) begin
+      @(posedge hclk);
+      #(bus_skew);
+      if (hreadyout_s !== 1'b1) begin
+        fail("a STATUS read took a wait state");
+        continue;
+      end
+      if (in_data) begin
+        status = hrdata_s;
+        read_time = $realtime - bus_skew;
+        reads++;
+        if (expect_index >= expect_total) begin
+          reads_done++;
+        end
+
+        // bits that hold through the whole window
+        if (hresp_s !== OKAY || (status & (STATUS_CORE_UP | STATUS_BIST_FAIL | STATUS_FRAME_ERROR)) !== STATUS_CORE_UP) begin
+          fail($sformatf("collision step %0d: STATUS 0x%08h (response %b), expected CORE_UP and no BIST_FAIL or FRAME_ERROR with OKAY", step, status, hresp_s));
+        end
+        if (status & STATUS_CORE_READY) begin
+          if (expect_index < expect_total) begin
+            ready_reads++;
+            if (ready_reads == 1) begin
+              if (seen_busy) begin
+                stage = "in its stack";
+              end else if (seen_active) begin
+                stage = "waiting behind the run";
+              end else begin
+                stage = "crossing";
+              end
+              fail($sformatf("collision step %0d: CORE_READY read 1 with the START %s (STATUS 0x%08h, read %0d after the write)", step, stage, status, reads));
+            end
+          end else begin
+            ready_seen = 1'b1;
+          end
+        end
+
+        // run, then stack, in that order and never back
+        state = {(status & STATUS_BIST_ACTIVE) != 0, (status & STATUS_BUSY) != 0, (status & STATUS_BIST_DONE) != 0};
+        case (state)
+          3'b001: begin
+            if (seen_busy) begin
+              stack_over = 1'b1;
+            end else if (seen_active) begin
+              step_between_reads[step]++;
+            end
+          end
+          3'b100: begin
+            step_active_reads[step]++;
+            seen_active = 1'b1;
+            if (seen_busy || step_between_reads[step] > 0) begin
+              fail($sformatf("collision step %0d: BIST_ACTIVE again after the run had ended (STATUS 0x%08h)", step, status));
+            end
+            if (bist_done_falls == falls || read_time <= bist_done_fall_time) begin
+              fail($sformatf("collision step %0d: BIST_ACTIVE read before bist_done fell", step));
+            end else if (first_active) begin
+              age = read_time - bist_done_fall_time;
+              status_age_most = age > status_age_most ? age : status_age_most;
+              if (age > STATUS_AGE_NS + bus_period) begin
+                fail($sformatf("collision step %0d: BIST_ACTIVE first read %0.1f ns after bist_done fell", step, age));
+              end
+            end
+            first_active = 1'b0;
+          end
+          3'b011: begin
+            step_busy_reads[step]++;
+            seen_busy = 1'b1;
+            if (stack_over) begin
+              fail($sformatf("collision step %0d: BUSY again after the stack had ended, so the START ran twice", step));
+            end
+          end
+          default: begin
+            fail($sformatf("collision step %0d: STATUS 0x%08h shows BIST_ACTIVE, BUSY and BIST_DONE in no state of a START beside a run", step, status));
+          end
+        endcase
+
+        // the end of the run is read only after bist_done rose, and within the status age
+        if (seen_active && state[2] == 1'b0 && state[0] == 1'b1) begin
+          if (bist_done_rises == rises || read_time <= bist_done_rise_time) begin
+            fail($sformatf("collision step %0d: the end of the run read before bist_done rose (STATUS 0x%08h)", step, status));
+          end else if (first_over) begin
+            age = read_time - bist_done_rise_time;
+            status_age_most = age > status_age_most ? age : status_age_most;
+            if (age > STATUS_AGE_NS + bus_period) begin
+              fail($sformatf("collision step %0d: the end of the run first read %0.1f ns after bist_done rose", step, age));
+            end
+          end
+          first_over = 1'b0;
+        end
+        if (reads == POLL_LIMIT) begin
+          fail($sformatf("collision step %0d: %0d STATUS reads and the stack has given %0d of %0d results", step, reads, expect_index, expect_total));
+        end
+      end
+
+      // the address phase presented before this edge was sampled here
+      in_data = presenting;
+      if (presenting && (ready_seen || reads_done >= 200 || reads >= POLL_LIMIT)) begin
+        bus_present(-1);
+        presenting = 1'b0;
+      end
+    end
+    bus_aligned_time = $realtime;
+    step_reads[step] = reads;
+    if (ready_reads > 1) begin
+      $display("collision step %0d: CORE_READY read 1 on %0d reads before the stack's last result", step, ready_reads);
+    end
+  endtask
+
+  // one step: START written, the pin raised at the offset, the result read out
+  task automatic collision_step(input int step, input int pass, input int offset);
+    int falls;
+    int rises;
+    int edges;
+    realtime write_edge;
+    realtime first_edge_time;
+    realtime pin_time;
+    wait_status(STATUS_IDLE | STATUS_BUSY | STATUS_BIST_ACTIVE, STATUS_IDLE, 100, "the core idle before a collision step");
+    step_pass[step] = pass;
+    step_offset[step] = offset;
+    falls = bist_done_falls;
+    rises = bist_done_rises;
+    ready_rise_cycle = -1;
+    first_beat_cycle = -1;
+    stack_arm();
+    bus_align();
+    while (hclk_cycle % SWEEP_PASSES != pass) begin
+      bus_align();
+    end
+
+    // a write takes its address phase at the next edge and completes two edges later
+    write_edge = bus_aligned_time - bus_skew + 3.0 * bus_period;
+    edges = int'($floor((write_edge - core_edge_time) / core_period)) + 1;
+    first_edge_time = core_edge_time + edges * core_period;
+    pin_time = first_edge_time + (offset + 0.37) * core_period;
+    fork
+      begin
+        bus_write(ADDR_CONTROL, CONTROL_START);
+        if (op_done_time[0] < write_edge - 0.001 || op_done_time[0] > write_edge + 0.001) begin
+          fail($sformatf("collision step %0d: the START write completed at %t, expected %t", step, op_done_time[0], write_edge));
+        end
+        poll_collision_window(step, falls, rises);
+      end
+      begin
+        #(pin_time - $realtime);
+        bist_start = 1'b1;
+        step_pin_edge[step] = core_cycle + 1;
+        repeat (6) @(posedge clk_core);
+        #(0.21 * core_period);
+        bist_start = 1'b0;
+      end
+      begin
+        #(first_edge_time - $realtime + 0.1 * core_period);
+        step_first_edge[step] = core_cycle;
+        if (core_edge_time < first_edge_time - 0.001 || core_edge_time > first_edge_time + 0.001) begin
+          fail($sformatf("collision step %0d: no clk_core edge at %t", step, first_edge_time));
+        end
+      end
+    join
+    stack_end(20000);
+    check_bist_results(-1, 0);
+    step_falls[step] = bist_done_falls - falls;
+    step_rises[step] = bist_done_rises - rises;
+    step_fall[step] = bist_done_fall_cycle;
+    step_rise[step] = bist_done_rise_cycle;
+    step_ready[step] = ready_rise_cycle;
+    step_first_beat[step] = first_beat_cycle;
+    step_results[step] = expect_index;
+  endtask
+
+  // each step's outcome against the cycle in which the pin edge and the START reach the core
+  task automatic collision_verdict();
+    int pin_edges;
+    int start_edges;
+    int latency;
+    int difference;
+    int same_cycle [0:SWEEP_PASSES-1];
+    int runs;
+    int stacks_alone;
+    int between_steps;
+    int reads;
+    bit run_expected;
+    string relation;
+    string outcome;
+    pin_edges = -1;
+    start_edges = -1;
+    runs = 0;
+    stacks_alone = 0;
+    between_steps = 0;
+    reads = 0;
+    for (int p = 0; p < SWEEP_PASSES; p++) begin
+      same_cycle[p] = 0;
+    end
+
+    // edges from the pin's first sampling edge to the fall of bist_done, and from the first
+    // clk_core edge after the write to pix_tready high, in the steps that show each
+    for (int s = 0; s < SWEEP_STEPS; s++) begin
+      if (step_falls[s] == 1) begin
+        latency = int'(step_fall[s] - step_pin_edge[s]) + 1;
+        if (pin_edges < 0) begin
+          pin_edges = latency;
+        end else if (latency != pin_edges) begin
+          fail($sformatf("collision step %0d: bist_done fell %0d edges after the pin rose, %0d in an earlier step", s, latency, pin_edges));
+        end
+      end else if (step_ready[s] >= 0) begin
+        latency = int'(step_ready[s] - step_first_edge[s]) + 1;
+        if (start_edges < 0) begin
+          start_edges = latency;
+        end else if (latency != start_edges) begin
+          fail($sformatf("collision step %0d: pix_tready rose %0d edges after the START write, %0d in an earlier step", s, latency, start_edges));
+        end
+      end
+    end
+    if (pin_edges < 0 || start_edges < 0) begin
+      fail($sformatf("the collision sweep reached only one side (pin to bist_done %0d edges, START to pix_tready %0d edges)", pin_edges, start_edges));
+      return;
+    end
+    if (start_edges < 5 || start_edges > 6) begin
+      fail($sformatf("pix_tready rose %0d edges after the START write, expected 3 to 4 for the crossing and 2 more", start_edges));
+    end
+
+    for (int s = 0; s < SWEEP_STEPS; s++) begin
+      // the cycles in which the pin edge and the START act, counted by the edge that ends them
+      difference = int'((step_pin_edge[s] + pin_edges - 1) - (step_first_edge[s] + start_edges - 2));
+      run_expected = difference < 0;
+      if (difference == 0) begin
+        relation = "pin edge in the START's cycle";
+        same_cycle[step_pass[s]]++;
+      end else if (difference == -1) begin
+        relation = "pin edge 1 cycle ahead of the START";
+      end else if (difference < 0) begin
+        relation = $sformatf("pin edge %0d cycles ahead of the START", -difference);
+      end else if (difference == 1) begin
+        relation = "pin edge 1 cycle behind the START";
+      end else begin
+        relation = $sformatf("pin edge %0d cycles behind the START", difference);
+      end
+      if (step_falls[s] == 1 && step_rises[s] == 1 && step_results[s] == case_results) begin
+        outcome = "memory test, then the stack";
+      end else if (step_falls[s] == 0 && step_results[s] == case_results) begin
+        outcome = "the stack, pin edge dropped";
+      end else begin
+        outcome = $sformatf("%0d runs and %0d of %0d results", step_falls[s], step_results[s], case_results);
+      end
+      $display("collision step %0d: bus phase %0d, pin offset %0d, %s: %s (%0d STATUS reads, %0d with BIST_ACTIVE, %0d between run and stack)",
+               s, step_pass[s], step_offset[s], relation, outcome, step_reads[s], step_active_reads[s], step_between_reads[s]);
+
+      // the specified outcome
+      if (run_expected) begin
+        runs++;
+        if (step_falls[s] != 1 || step_rises[s] != 1 || step_active_reads[s] == 0) begin
+          fail($sformatf("collision step %0d: %s, expected one memory test run (bist_done falls %0d, rises %0d, reads with BIST_ACTIVE %0d)",
+                         s, relation, step_falls[s], step_rises[s], step_active_reads[s]));
+        end
+        if (step_first_beat[s] >= 0 && step_first_beat[s] <= step_rise[s]) begin
+          fail($sformatf("collision step %0d: the waiting START took a pixel beat before bist_done rose", s));
+        end
+      end else begin
+        stacks_alone++;
+        if (step_falls[s] != 0 || step_active_reads[s] != 0) begin
+          fail($sformatf("collision step %0d: %s, expected the START to win and the pin edge to be dropped (bist_done falls %0d, reads with BIST_ACTIVE %0d)",
+                         s, relation, step_falls[s], step_active_reads[s]));
+        end
+      end
+      if (step_busy_reads[s] == 0) begin
+        fail($sformatf("collision step %0d: BUSY never read during the stack", s));
+      end
+      if (step_results[s] != case_results || step_first_beat[s] < 0) begin
+        fail($sformatf("collision step %0d: %s, the START gave %0d of %0d results", s, relation, step_results[s], case_results));
+      end
+      if (step_between_reads[s] > 0) begin
+        between_steps++;
+      end
+      reads += step_reads[s];
+    end
+    for (int p = 0; p < SWEEP_PASSES; p++) begin
+      if (same_cycle[p] != 1) begin
+        fail($sformatf("bus phase %0d of the collision sweep put the pin edge in the START's cycle %0d times, expected once", p, same_cycle[p]));
+      end
+    end
+    $display("collision sweep: %0d steps, %0d with the memory test first, %0d with the START winning; START write to pix_tready %0d edges, pin to bist_done %0d edges",
+             SWEEP_STEPS, runs, stacks_alone, start_edges, pin_edges);
+    $display("collision sweep: %0d STATUS reads on consecutive hclk cycles, %0d steps read a capture between the run and the stack, status age at most %0.1f ns",
+             reads, between_steps, status_age_most);
+  endtask
+
+  task automatic test_collision();
+    longint cycles;
+    int step;
+    load_case(case_name == "" ? "short" : case_name);
+    boot();
+
+    // one strip of the case keeps each step short, and a strip's results depend on its own frames
+    case_strips = 1;
+    case_beats = case_planes * FRAME_BEATS;
+    case_results = STRIP_RESULTS;
+    stall_rule = 1'b1;
+    source_continue = 1'b1;
+
+    // a first run, so that a dropped pin edge shows as bist_done staying high
+    run_bist(1'b0, cycles);
+    check_bist_results(-1, 0);
+    configure(case_planes, case_strips, case_z_step);
+    step = 0;
+    for (int pass = 0; pass < SWEEP_PASSES; pass++) begin
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        collision_step(step, pass, offset);
+        step++;
+      end
+    end
+    collision_verdict();
+  endtask
+
   // main
   initial begin
     $timeformat(-9, 3, " ns", 12);
@@ -1837,6 +2240,7 @@ module fvp_tb;
       "resets": watchdog_ns = 400000.0;
       "backpressure": watchdog_ns = 600000.0;
       "framing": watchdog_ns = 200000.0;
+      "collision": watchdog_ns = 800000.0;
       default: watchdog_ns = 1000.0;
     endcase
     fork
@@ -1856,6 +2260,7 @@ module fvp_tb;
       "resets": test_resets();
       "backpressure": test_backpressure();
       "framing": test_framing();
+      "collision": test_collision();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
