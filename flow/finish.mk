@@ -1,20 +1,24 @@
 FINAL_DIR ?= build/fvp/final
+VIEW_WORK = $(FINAL_DIR)/work
 PYTHON_EXE ?= python3
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 
 # settings by stage
 CTS_THREADS = 8
 ROUTE_THREADS = 8
 ECO_THREADS = 8
-VIEW_THREADS = 8
-VIEW_CORNERS = SS TT FF
+VIEW_THREADS = 4
+SPEF_CORNERS = SS TT FF
+SDC_MODES = func bist shift
+SDC_VIEWS = $(foreach mode,$(SDC_MODES),$(foreach corner,$(SPEF_CORNERS),$(mode)_$(corner)))
+MODEL_VIEWS = func_SS func_TT func_FF shift_SS
 CTS_HOOK ?= $(wildcard tools/cts_hook.tcl)
 ROUTE_HOOK ?= $(wildcard tools/route_hook.tcl)
 ROUTED_HOOK ?= $(wildcard tools/routed_hook.tcl)
 ECO_HOOK ?= $(wildcard tools/eco_hook.tcl)
 FINISH_HOOK ?= $(wildcard tools/finish_hook.tcl)
 FINISH_ENV = CTS_HOOK=$(CTS_HOOK) ROUTE_HOOK=$(ROUTE_HOOK) ROUTED_HOOK=$(ROUTED_HOOK) \
-  ECO_HOOK=$(ECO_HOOK) FINISH_HOOK=$(FINISH_HOOK) FINAL_DIR=$(FINAL_DIR) \
-  MODEL_SDC=$(FINAL_DIR)/fvp_model.sdc
+  ECO_HOOK=$(ECO_HOOK) FINISH_HOOK=$(FINISH_HOOK) FINAL_DIR=$(FINAL_DIR) VIEW_WORK=$(VIEW_WORK)
 ROUTING_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER)
 TIMING_SCRIPTS = flow/timing.tcl flow/libraries.tcl $(LAYOUT_CONSTRAINTS)
 
@@ -34,8 +38,9 @@ route: $(LAYOUT_DIR)/6_final.odb
 eco: $(LAYOUT_DIR)/7_eco.odb
 finish: gds views picture
 gds: $(FINAL_DIR)/fvp.gds
-views: $(foreach corner,$(VIEW_CORNERS),$(FINAL_DIR)/fvp_$(corner).lib) $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v \
-  $(FINAL_DIR)/fvp.sdc
+views: $(foreach view,$(MODEL_VIEWS),$(FINAL_DIR)/fvp_$(view).lib) $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v \
+  $(foreach corner,$(SPEF_CORNERS),$(FINAL_DIR)/fvp_$(corner).spef) \
+  $(foreach view,$(SDC_VIEWS),$(FINAL_DIR)/fvp_$(view).sdc)
 picture: $(FINAL_DIR)/fvp.png
 
 # clock tree and repair at both corners
@@ -58,21 +63,50 @@ $(LAYOUT_DIR)/7_eco.sha256: $(LAYOUT_DIR)/6_final.odb layout-force
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sha256
 	export $(FINISH_ENV) && $(call layout_run,7_eco,flow/eco.tcl,$(ECO_THREADS))
 
-# constraints of the routed design, and a copy without driving cells for the timing views
-$(FINAL_DIR)/fvp.sdc: $(LAYOUT_DIR)/7_eco.odb
-	mkdir -p $(FINAL_DIR) && cp $(LAYOUT_DIR)/7_eco.sdc $@
-$(FINAL_DIR)/fvp_model.sdc: $(FINAL_DIR)/fvp.sdc
-	grep -v '^set_driving_cell' $< > $@
+# sessions of the hand-off views, logged in the work folder
+# $(call view_run,TOOL,SCRIPT,LOG)
+view_run = env $(LAYOUT_ENV) $(1) -exit -no_splash -threads $(VIEW_THREADS) -log $(3) $(2) > /dev/null \
+  || { tail -n 20 $(3); exit 1; }
 
-# parasitics and timing view of each corner, in a session of its own; the typical corner's
-# session also writes the abstract and the netlist
-$(FINAL_DIR)/fvp_%.sha256: $(LAYOUT_DIR)/7_eco.odb $(FINAL_DIR)/fvp_model.sdc layout-force
-	@$(call layout_stamp,$@,flow/finish.tcl $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb $(FINAL_DIR)/fvp_model.sdc \
-	  $(FINISH_HOOK),$*)
-$(FINAL_DIR)/fvp_%.lib: $(FINAL_DIR)/fvp_%.sha256
-	export $(FINISH_ENV) CORNER=$* && $(call layout_run,8_views_$*,flow/finish.tcl,$(VIEW_THREADS))
-$(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v: $(FINAL_DIR)/fvp_TT.lib ;
-.PRECIOUS: $(FINAL_DIR)/fvp_%.sha256 $(FINAL_DIR)/fvp_%.lib
+# constraints by mode and corner, each read once with the sign-off's helper on the routed layout
+# and written flat with its port delays resolved, then read alone and held to the same slack by
+# clock. The sign-off reads each corner in a session of its own, and the register that its helper
+# takes as the reference for the port delays differs between corners.
+SDC_HELPER = /opt/signoff/sdc.tcl
+CROSSING_CONFIG = signoff/fvp.toml
+$(VIEW_WORK)/fvp_%_sdc.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
+	@$(call layout_stamp,$@,flow/sdc_view.tcl flow/sdc_check.tcl flow/view_session.tcl $(TIMING_SCRIPTS) \
+	  $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.spef $(SDC_HELPER) $(CROSSING_CONFIG),$* $(OPENROAD_VERSION))
+$(FINAL_DIR)/fvp_%.sdc: $(VIEW_WORK)/fvp_%_sdc.sha256
+	@view=$* && export MODE=$${view%_*} CORNER=$${view#*_} VIEW_SPEF=$(LAYOUT_DIR)/7_eco.spef \
+	  MODE_SDC=constraints/fvp_$${view%_*}.sdc VIEW_SDC=$(VIEW_WORK)/fvp_$*.sdc \
+	  VIEW_SLACK=$(VIEW_WORK)/fvp_$*_sdc_slack.rpt CROSSING_CONFIG=$(CROSSING_CONFIG) && \
+	$(call view_run,$(OPENROAD),flow/sdc_view.tcl,$(VIEW_WORK)/sdc_view_$*.log) && \
+	env $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) -log $(VIEW_WORK)/sdc_check_$*.log \
+	  flow/sdc_check.tcl > /dev/null; \
+	status=$$?; sed -n '/^clock /,$$p' $(VIEW_WORK)/sdc_check_$*.log; \
+	if grep -E '^\[(WARNING|ERROR)' $(VIEW_WORK)/sdc_check_$*.log; then status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "FAIL sdc view $*: see $(VIEW_WORK)/sdc_check_$*.log"; exit 1; fi; \
+	cp $(VIEW_WORK)/fvp_$*.sdc $@ && echo "PASS sdc view $*: read alone with no warning, same slack by clock"
+$(VIEW_WORK)/fvp_%_model.sdc: $(FINAL_DIR)/fvp_%.sdc
+	grep -v '^set_driving_cell' $< > $@
+.PRECIOUS: $(VIEW_WORK)/fvp_%_sdc.sha256 $(FINAL_DIR)/fvp_%.sdc $(VIEW_WORK)/fvp_%_model.sdc
+
+# timing view of each mode and corner in a session of its own; the functional sessions also
+# write the parasitics of their corner, and the typical one the abstract and the netlist
+# $(call model_view,MODE,CORNER)
+define model_view
+$(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256: $(LAYOUT_DIR)/7_eco.odb $(VIEW_WORK)/fvp_$(1)_$(2)_model.sdc layout-force
+	@$$(call layout_stamp,$$@,flow/finish.tcl $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb \
+	  $(VIEW_WORK)/fvp_$(1)_$(2)_model.sdc $(FINISH_HOOK),$(1) $(2))
+$(FINAL_DIR)/fvp_$(1)_$(2).lib: $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256
+	export $(FINISH_ENV) MODE=$(1) CORNER=$(2) MODEL_SDC=$(VIEW_WORK)/fvp_$(1)_$(2)_model.sdc && \
+	  $$(call view_run,$(PNR),flow/finish.tcl,$(VIEW_WORK)/views_$(1)_$(2).log)
+.PRECIOUS: $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256 $(FINAL_DIR)/fvp_$(1)_$(2).lib
+endef
+$(foreach view,$(MODEL_VIEWS),$(eval $(call model_view,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))
+$(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v: $(FINAL_DIR)/fvp_func_TT.lib ;
+$(FINAL_DIR)/fvp_%.spef: $(FINAL_DIR)/fvp_func_%.lib ;
 
 # layout stream
 $(FINAL_DIR)/gds.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force

@@ -1,11 +1,13 @@
 source [file join [file dirname [info script]] timing.tcl]
 
-# one corner a session
+# one mode and one corner a session
 # With several corners loaded, a timing view takes clock-to-output times from the slow corner.
-# The constraints are those of the routed design without set_driving_cell, which would otherwise
-# count the clock port's driver into every arc of the view.
+# The constraints are the hand-off view of the mode and corner without set_driving_cell, which
+# would otherwise count the clock port's driver into every arc of the view.
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set final_dir $::env(FINAL_DIR)
+set work_dir $::env(VIEW_WORK)
 read_corner_libraries [list $corner]
 read_db $::env(LAYOUT_DIR)/7_eco.odb
 read_sdc $::env(MODEL_SDC)
@@ -15,16 +17,21 @@ if {[info exists ::env(FINISH_HOOK)] && $::env(FINISH_HOOK) ne ""} {
 
 # parasitics and timing view
 # Extraction goes on past shorts and opens, which the routing reports count, so that a layout
-# with violations left still gets its views.
+# with violations left still gets its views. The functional sessions write the hand-off
+# parasitics, one file a corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-write_spef $final_dir/fvp_$corner.spef
-read_spef $final_dir/fvp_$corner.spef
-write_timing_model -library_name fvp_$corner -cell_name fvp $final_dir/fvp_$corner.lib
-report_clock_slew $final_dir/fvp_${corner}_clock_slew.rpt
+set spef $work_dir/fvp_${mode}_$corner.spef
+if {$mode eq "func"} {
+  set spef $final_dir/fvp_$corner.spef
+}
+write_spef $spef
+read_spef $spef
+write_timing_model -library_name fvp_${mode}_$corner -cell_name fvp $final_dir/fvp_${mode}_$corner.lib
+report_clock_slew $work_dir/fvp_${mode}_${corner}_clock_slew.rpt
 
-# abstract and netlist, written once with the typical view
+# abstract and netlist, written once with the typical functional view
 # The netlist leaves out the taps, fillers and decap cells, which have no logic.
-if {$corner eq "TT"} {
+if {$mode eq "func" && $corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $final_dir/fvp.lef
   set physical_masters {}
   foreach lib [[ord::get_db] getLibs] {
