@@ -40,7 +40,7 @@ finish: gds views picture
 gds: $(FINAL_DIR)/fvp.gds
 views: $(foreach view,$(MODEL_VIEWS),$(FINAL_DIR)/fvp_$(view).lib) $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v \
   $(foreach corner,$(SPEF_CORNERS),$(FINAL_DIR)/fvp_$(corner).spef) \
-  $(foreach view,$(SDC_VIEWS),$(FINAL_DIR)/fvp_$(view).sdc)
+  $(foreach view,$(SDC_VIEWS),$(FINAL_DIR)/fvp_$(view).sdc) $(FINAL_DIR)/fvp_pins.csv
 picture: $(FINAL_DIR)/fvp.png
 
 # clock tree and repair at both corners
@@ -107,6 +107,11 @@ endef
 $(foreach view,$(MODEL_VIEWS),$(eval $(call model_view,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))
 $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v: $(FINAL_DIR)/fvp_func_TT.lib ;
 $(FINAL_DIR)/fvp_%.spef: $(FINAL_DIR)/fvp_func_%.lib ;
+
+# pin order from the routed layout
+$(FINAL_DIR)/fvp_pins.csv: $(LAYOUT_DIR)/7_eco.odb flow/pin_order.py
+	mkdir -p $(VIEW_WORK) && $(PYTHON) flow/pin_order.py --def $(LAYOUT_DIR)/7_eco.def --output $@ \
+	  > $(VIEW_WORK)/pins.txt && cat $(VIEW_WORK)/pins.txt
 
 # layout stream
 $(FINAL_DIR)/gds.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
