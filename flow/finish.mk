@@ -31,7 +31,7 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS = $(foreach flavor,$(CELL_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_ALLOW_EMPTY = fakeram7_256x256|fakeregfile_128x64
 
-.PHONY: cts route eco finish gds views picture
+.PHONY: cts route eco finish gds views picture timing-model-check
 
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/6_final.odb
@@ -112,6 +112,40 @@ $(FINAL_DIR)/fvp_%.spef: $(FINAL_DIR)/fvp_func_%.lib ;
 $(FINAL_DIR)/fvp_pins.csv: $(LAYOUT_DIR)/7_eco.odb flow/pin_order.py
 	mkdir -p $(VIEW_WORK) && $(PYTHON) flow/pin_order.py --def $(LAYOUT_DIR)/7_eco.def --output $@ \
 	  > $(VIEW_WORK)/pins.txt && cat $(VIEW_WORK)/pins.txt
+
+# each timing view read back at a top with one instance of the block, against the routed block's
+# own timing of the same ports in the same mode and corner. MODEL_LIB_DIR=FOLDER takes the views
+# from another folder, with their reports in MODEL_CHECK_DIR.
+MODEL_LIB_DIR ?= $(FINAL_DIR)
+MODEL_CHECK_DIR ?= $(VIEW_WORK)/model_check
+MODEL_CHECK_PORTS_func = pix_* res_* ahb_*
+MODEL_CHECK_PORTS_shift = pix_* res_* ahb_* scan_in* scan_out*
+MODEL_CHECK_SHARE = 0.05
+PORT_TIMING_ENV = SIDE=$(1) MODE=$(2) CORNER=$(3) PORT_PATTERNS='$(MODEL_CHECK_PORTS_$(2))' \
+  MODE_SDC=constraints/fvp_$(2).sdc VIEW_SDC=$(FINAL_DIR)/fvp_$(2)_$(3).sdc VIEW_SPEF=$(FINAL_DIR)/fvp_$(3).spef \
+  BLOCK_LEF=$(FINAL_DIR)/fvp.lef BLOCK_NETLIST=$(FINAL_DIR)/fvp.v MODEL_LIB=$(MODEL_LIB_DIR)/fvp_$(2)_$(3).lib
+
+# $(call port_timing_rules,MODE,CORNER)
+define port_timing_rules
+$(VIEW_WORK)/ports_block_$(1)_$(2).tsv: $(FINAL_DIR)/fvp_$(2).spef $(FINAL_DIR)/fvp_$(1)_$(2).sdc flow/port_timing.tcl \
+    flow/view_session.tcl $(TIMING_SCRIPTS)
+	export $(call PORT_TIMING_ENV,block,$(1),$(2)) PORT_TIMING=$$@ && \
+	  $$(call view_run,$(PNR),flow/port_timing.tcl,$(VIEW_WORK)/ports_block_$(1)_$(2).log)
+$(MODEL_CHECK_DIR)/ports_model_$(1)_$(2).tsv: $(MODEL_LIB_DIR)/fvp_$(1)_$(2).lib $(FINAL_DIR)/fvp_$(1)_$(2).sdc \
+    $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v flow/port_timing.tcl $(TIMING_SCRIPTS)
+	mkdir -p $(MODEL_CHECK_DIR) && export $(call PORT_TIMING_ENV,model,$(1),$(2)) PORT_TIMING=$$@ \
+	  TOP_NETLIST=$(MODEL_CHECK_DIR)/fvp_top_$(1)_$(2).v TOP_SDC=$(MODEL_CHECK_DIR)/fvp_top_$(1)_$(2).sdc && \
+	  $$(call view_run,$(OPENROAD),flow/port_timing.tcl,$(MODEL_CHECK_DIR)/ports_model_$(1)_$(2).log)
+endef
+$(foreach view,$(MODEL_VIEWS),$(eval $(call port_timing_rules,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))
+
+timing-model-check: $(foreach view,$(MODEL_VIEWS),$(VIEW_WORK)/ports_block_$(view).tsv \
+    $(MODEL_CHECK_DIR)/ports_model_$(view).tsv)
+	@status=0; for view in $(MODEL_VIEWS); do \
+	  $(PYTHON) scripts/compare_port_timing.py --block $(VIEW_WORK)/ports_block_$$view.tsv \
+	    --model $(MODEL_CHECK_DIR)/ports_model_$$view.tsv --label "$$view" --config $(CROSSING_CONFIG) \
+	    --share $(MODEL_CHECK_SHARE) --table $(MODEL_CHECK_DIR)/ports_$$view.txt || status=1; \
+	done; exit $$status
 
 # layout stream
 $(FINAL_DIR)/gds.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
