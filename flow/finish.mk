@@ -78,7 +78,7 @@ $(VIEW_WORK)/fvp_%_sdc.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
 	@$(call layout_stamp,$@,flow/sdc_view.tcl flow/sdc_check.tcl flow/view_session.tcl $(TIMING_SCRIPTS) \
 	  $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.spef $(SDC_HELPER) $(CROSSING_CONFIG),$* $(OPENROAD_VERSION))
 $(FINAL_DIR)/fvp_%.sdc: $(VIEW_WORK)/fvp_%_sdc.sha256
-	@view=$* && export MODE=$${view%_*} CORNER=$${view#*_} VIEW_SPEF=$(LAYOUT_DIR)/7_eco.spef \
+	@view=$* && export MODE=$${view%_*} CORNER=$${view#*_} VIEW_SPEF=$(LAYOUT_DIR)/7_eco.spef VIEW_WORK=$(VIEW_WORK) \
 	  MODE_SDC=constraints/fvp_$${view%_*}.sdc VIEW_SDC=$(VIEW_WORK)/fvp_$*.sdc \
 	  VIEW_SLACK=$(VIEW_WORK)/fvp_$*_sdc_slack.rpt CROSSING_CONFIG=$(CROSSING_CONFIG) && \
 	$(call view_run,$(OPENROAD),flow/sdc_view.tcl,$(VIEW_WORK)/sdc_view_$*.log) && \
@@ -121,7 +121,7 @@ MODEL_CHECK_DIR ?= $(VIEW_WORK)/model_check
 MODEL_CHECK_PORTS_func = pix_* res_* ahb_*
 MODEL_CHECK_PORTS_shift = pix_* res_* ahb_* scan_in* scan_out*
 MODEL_CHECK_SHARE = 0.05
-PORT_TIMING_ENV = SIDE=$(1) MODE=$(2) CORNER=$(3) PORT_PATTERNS='$(MODEL_CHECK_PORTS_$(2))' \
+PORT_TIMING_ENV = SIDE=$(1) MODE=$(2) CORNER=$(3) PORT_PATTERNS='$(MODEL_CHECK_PORTS_$(2))' VIEW_WORK=$(VIEW_WORK) \
   MODE_SDC=constraints/fvp_$(2).sdc VIEW_SDC=$(FINAL_DIR)/fvp_$(2)_$(3).sdc VIEW_SPEF=$(FINAL_DIR)/fvp_$(3).spef \
   BLOCK_LEF=$(FINAL_DIR)/fvp.lef BLOCK_NETLIST=$(FINAL_DIR)/fvp.v MODEL_LIB=$(MODEL_LIB_DIR)/fvp_$(2)_$(3).lib
 

@@ -1,13 +1,40 @@
 source [file join [file dirname [info script]] timing.tcl]
 
-# routed layout at one corner, from the DEF
+# libraries of the corner
 # The kit's own Liberty files raise STA-1212 on a few cells, which says nothing of the design.
+# The timer passes no clock through a clock gate whose SE is held at 1, as in shift mode, while
+# the condition on the gate's falling clock arc stands, and the registers behind the gate then
+# have no clock and no part in the mean arrival. The sessions read copies of the sequential
+# libraries without that condition, written in the work folder.
 suppress_message STA 1212
+define_corners $::env(CORNER)
+file mkdir $::env(VIEW_WORK)/liberty
+foreach lib $liberty_files {
+  set corner_lib [file join [file dirname $lib] [string map [list _SS_ _$::env(CORNER)_] [file tail $lib]]]
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set handle [open $corner_lib]
+    set text [read $handle]
+    close $handle
+    set gates [regsub -all {(timing_type : combinational_fall;\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} \
+      $text {\1} text]
+    if {$gates == 0} {
+      error "no clock gate arc with an enable condition in [file tail $corner_lib]"
+    }
+    set copy $::env(VIEW_WORK)/liberty/[file tail $corner_lib]
+    set handle [open $copy.[pid] w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.[pid] $copy
+    set corner_lib $copy
+  }
+  read_liberty -corner $::env(CORNER) $corner_lib
+}
+
+# routed layout, from the DEF
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_corner_libraries [list $::env(CORNER)]
 read_def $::env(LAYOUT_DIR)/7_eco.def
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
