@@ -14,42 +14,101 @@ macros. Its ports and registers are specified in *FVP interface*.
 Pins by edge
 ============
 
-.. list-table::
+The pins stand where the routed layout of run r13 places them, at its
+outline of 191.322 x 287.280 um. Positions are the centres of the pin
+shapes from the lower-left corner. Signal pins are 0.084 x 0.024 um on M4
+on the west and east edges, 0.096 um apart or a multiple of it, and 0.018
+x 0.037 um on M3 on the south edge, 0.072 um apart or a multiple of it.
+``pix_tdata`` and ``res_tdata`` run in bit order with bit 0 lowest.
+
+.. list-table:: Pins as placed (run r15, pin order view)
    :header-rows: 1
-   :widths: 12 44 12 32
+   :widths: 10 52 8 8 22
 
    * - Edge
      - Pins
      - Count
-     - Placement
+     - Layer
+     - Span of the centres (um)
    * - West
-     - ``pix_tdata[95:0]``, ``pix_tvalid``, ``pix_tlast``, ``pix_tuser``,
-       ``pix_tready``
-     - 100
-     - Along the middle band (y 108 to 213 at 198 x 297 um), on M4.
+     - ``pix_tuser``, ``pix_tlast``, ``pix_tvalid``, ``pix_tready``
+     - 4
+     - M4
+     - y 142.284 to 144.780
+   * - West
+     - ``pix_tdata[95:0]``
+     - 96
+     - M4
+     - y 172.716 to 181.836
    * - East
-     - ``res_tdata[159:0]``, ``res_tvalid``, ``res_tlast``, ``res_tuser``,
-       ``res_tready``
-     - 164
-     - Along the middle band, on M4.
+     - ``res_tvalid``, ``res_tuser``
+     - 2
+     - M4
+     - y 134.316 and 136.812
+   * - East
+     - ``res_tdata[159:0]``
+     - 160
+     - M4
+     - y 136.908 to 152.172
+   * - East
+     - ``res_tlast``, ``res_tready``
+     - 2
+     - M4
+     - y 152.268 and 152.364
    * - South
-     - ``ahb_*`` (94), ``clk_core``, ``hclk``, ``rst_core_n``,
-       ``hresetn``, ``test_mode``, ``scan_en``, ``scan_in[11:0]``,
-       ``scan_out[11:0]``, ``bist_start``, ``bist_done``, ``bist_fail``
-     - 127
-     - Along the whole south edge, on M3.
+     - ``ahb_hburst[2:0]``, ``ahb_hprot[3:0]``, ``ahb_hmastlock`` and
+       ``ahb_htrans[0]``, which the block does not read, and
+       ``scan_in[5:0]``, ``scan_in[11:10]``
+     - 17
+     - M3
+     - x 2.025 to 3.177
+   * - South
+     - ``test_mode``
+     - 1
+     - M3
+     - x 17.145
+   * - South
+     - ``bist_fail``, ``bist_done``
+     - 2
+     - M3
+     - x 94.617 and 95.697
+   * - South
+     - The other 85 ``ahb_*`` pins, ``clk_core``, ``hclk``,
+       ``rst_core_n``, ``hresetn``, ``bist_start``, ``scan_out[11:0]``
+     - 102
+     - M3
+     - x 99.657 to 116.865
+   * - South
+     - ``scan_en``
+     - 1
+     - M3
+     - x 130.689
+   * - South
+     - ``scan_in[9:6]``
+     - 4
+     - M3
+     - x 189.081 to 189.297
    * - North
      - none
      - 0
      -
-   * - Supply
-     - ``VDD``, ``VSS``
      -
-     - M9, over the whole block.
+   * - Supply
+     - ``VDD`` (23 straps), ``VSS`` (24 straps)
+     - 47
+     - M9
+     - VSS x 5.0 to 189.0, VDD x 8.6 to 184.6
 
-The exact pin order and positions are those of the hand-off LEF. The
-number of scan chains (12 now) is fixed after the first synthesis, and the
-``scan_in`` and ``scan_out`` widths follow it.
+The west edge carries 100 pins, the east edge 164 and the south edge 127.
+The supply pins are straps 2 um wide from y 0.261 to 287.019, each net
+every 8 um. ``make finish`` writes the pin order view ``fvp_pins.csv``
+from the routed database: one line for every signal pin and supply strap
+with its edge (N, E, S, W, or core for the straps), its order along the
+edge (south to north on the west and east edges, west to east on the
+south edge and over the core), its layer, and the centre and size of its
+shape in microns. In run r15 its 438 shapes matched those of the hand-off
+LEF pin by pin. The number of scan chains (12 now) is fixed after the
+first synthesis, and the ``scan_in`` and ``scan_out`` widths follow it.
 
 
 Clocks
@@ -153,6 +212,78 @@ Hand-off views
      - *FVP interface*, section Registers
 
 Every view is built from the repository by its Makefile (see the README).
+
+
+SDC views
+=========
+
+The top takes the block's constraints from one file for each mode and
+corner, which ``make finish`` writes from the sign-off constraints of the
+mode: ``fvp_func_<corner>.sdc`` in mission mode, ``fvp_bist_<corner>.sdc``
+during the memory self-test and ``fvp_shift_<corner>.sdc`` in scan shift,
+where ``<corner>`` is SS, TT or FF. Each file is the mode's constraints
+written out flat, in ps and fF, and reads with no other file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 18 24 26
+
+   * - File
+     - Mode at the top
+     - Clocks
+     - Case analysis
+     - Port delays outside the block
+   * - ``fvp_func_*.sdc``
+     - mission
+     - ``clk_core`` 1.0 ns, ``hclk`` 4.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST-active 0
+     - ``pix_*`` 400 ps, ``res_*`` 550 ps, ``ahb_*`` 1.8 ns in and
+       2.0 ns out, test, BIST and reset pins 40% of their clock
+   * - ``fvp_bist_*.sdc``
+     - memory self-test
+     - ``clk_core`` 1.0 ns, ``hclk`` 4.0 ns
+     - ``test_mode`` 0, ``scan_en`` 0, BIST-active 1
+     - as in mission mode
+   * - ``fvp_shift_*.sdc``
+     - scan shift
+     - both 10 ns
+     - ``test_mode`` 1, ``scan_en`` 1
+     - every port 4.0 ns
+
+Every file also holds the clock uncertainty, the 5% derates on cells and
+nets and 10% on the macros, a BUFx4_ASAP7_75t_L driver on every input and
+5 fF on every output, propagated clocks, and the exceptions. These are the
+bound of one ``clk_core`` period (10 ns in shift) on paths between the
+two clocks with no hold check, the bounds on ``rst_core_n`` and on
+``hresetn`` into ``clk_core``, and the case analysis. Each exception has
+the reason from the sources written above it, and the crossings that the
+sign-off configuration lists stand ahead of the first one.
+
+The port delays count from the clock pin of one register of the built
+tree, the one nearest the mean clock arrival at the file's corner, as the
+sign-off picks it in its session for that corner. The file names that pin,
+and it changes whenever the layout is rebuilt. The pick differs between
+corners, so each corner has a file of its own: in run r15 the SS file read
+at FF gave ``clk_core`` hold +1.2 ps where the mode constraints gave +2.4
+ps. ``make finish`` reads every file alone in OpenROAD on the routed
+layout and fails on any warning, or where the worst setup or hold slack of
+a clock moves by 0.1 ps or more against the mode constraints, or the
+number of timed endpoints changes. In run r15 all nine files read without
+a warning and with the same slack.
+
+The Liberty views (``fvp_func_SS.lib``, ``fvp_func_TT.lib``,
+``fvp_func_FF.lib`` and ``fvp_shift_SS.lib``) are written from these files
+without ``set_driving_cell``, one corner a session. A top reads them with
+the clocks and port delays of the file of the same mode and corner, less
+the reference pins, which lie inside the block, and with propagated
+clocks. With ideal clocks OpenROAD takes the view's internal clock delay
+off every check and launch at the block's pins, and in run r15 the setup
+of ``pix_tdata[1]`` then read 170 ps against the block's own -73 ps. The
+clock-to-output arcs of the views carry no on-chip variation and come 3 to
+5% under the block's own figures, so the top derates them by its own 5%.
+Because the views leave out every exception given with ``-to``, the top
+times the crossings through them as ordinary checks, such as ``scan_in[0]``
+into the first flop of chain 0, which runs on ``hclk``.
 
 
 Port budgets
