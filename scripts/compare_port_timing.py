@@ -134,13 +134,13 @@ def main():
         print(f"FAIL {arguments.label} {failure}")
     compared = len(rows)
     if failures or not compared:
-        print(f"FAIL timing model {arguments.label}: {len(failures)} of "
-              f"{compared + len(untimed) + len(crossings) + len(failures)} ports")
+        failing = len({failure.split(":")[0] for failure in failures})
+        print(f"FAIL timing model {arguments.label}: {failing} of {len(set(block) | set(model))} ports")
         return 1
     worst = max(rows, key=lambda row: abs(row[5]) / row[6] if row[6] > 0 else float("inf"))
     print(f"PASS timing model {arguments.label}: {compared} ports within {arguments.share:.0%} of their path delays, "
           f"largest {abs(worst[5]) / worst[6]:.0%} of it at {worst[0]}; {len(untimed)} untimed in both, "
-          f"{len(crossings)} crossings not compared")
+          f"{len(crossings)} not compared as crossings")
     return 0
 
 
