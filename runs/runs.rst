@@ -160,6 +160,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - n/a
      - n/a
      - r14-own-check-faults.rst
+   * - r15
+     - 0cc1d2a
+     - views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.9%
+     - r15-timing-models.rst
    * - r16
      - fc8340c
      - ECO, sign-off timing
