@@ -5,10 +5,10 @@ FVP integration notes
 The FVP stack processor is one flat hard block with a single instance on
 the chip, between the frame-buffer DMA on its west side and the result DMA
 across the die on its east side. Its north edge abuts the DRAM controller
-and carries no pins. The block is 197.7 x 295.9 um at the architecture's
-estimate of its cell area (the outline of the first synthesis replaces it,
-see *FVP stack processor plan*, section Floorplan) and contains 16 SRAM
-macros. Its ports and registers are specified in *FVP interface*.
+and carries no pins. The block is 191.322 x 287.280 um, the outline of the
+frozen RTL (*FVP stack processor plan*, section Outline), and contains 16
+SRAM macros, placed as that document's section Macro placement gives them.
+Its ports and registers are specified in *FVP interface*.
 
 
 Pins by edge
@@ -135,8 +135,11 @@ Clocks
 
 The two clocks have no phase relation, and the block needs none. Each
 enters on the south edge and drives its own tree inside the block. The
-insertion delay of each tree at the slow corner is given in the Liberty
-views. Both clocks must run while either reset is asserted. The top must
+insertion delay of each tree at SS, TT and FF, as its mean over the
+register clock pins and its spread, is given in *FVP stack processor
+plan*, section Clock trees, and the Liberty views carry it as the minimum
+and maximum clock tree path of each clock pin. Both clocks must run while
+either reset is asserted. The top must
 not add a clock gate or divider in front of either clock pin.
 
 
@@ -196,7 +199,7 @@ Hand-off views
      -
    * - Liberty
      - Timing model of the block at its ports, from the routed design.
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func mode
+     - func at SS, TT and FF, shift at SS
    * - Netlist
      - Scan-inserted, routed netlist, with the macros as cells.
      -
@@ -208,7 +211,7 @@ Hand-off views
        written exceptions.
      - func, bist, shift
    * - BIST register map
-     - Macro numbers, instances and the fail registers.
+     - Macro numbers, instances, places and the fail registers.
      - *FVP interface*, section Registers
 
 Every view is built from the repository by its Makefile (see the README).
@@ -335,15 +338,18 @@ The block's static IR limit is 3% of 0.7 V, 21 mV on each rail, measured
 from its M9 supply pins to any cell or macro supply pin. This is the
 block's share of the drop. The drop of the chip's grid and bumps down to
 the block's M9 pins adds to it and belongs to the top's own budget. The
-block's analysis feeds each rail from bumps on a 50 um pitch, each a 16 um
-pad on the block's M9 straps, so the top's bumps or grid must reach the
-block at least that densely.
+block's analysis feeds each rail from bumps on a 50 um grid, with the VSS
+grid offset from the VDD grid by half a pitch in x and y. Each bump is a 16
+um pad, taken as points every 4 um along its net's M9 straps under it, so
+the top's bumps or grid must reach the block at least that densely. *FVP
+stack processor plan*, section Power grid and IR drop, gives the pad
+positions and the measured drop.
 
-The power at the typical corner is an estimate of 32 mW for the macros
-(3.0 mW for each of the eight 256x256 macros and 1.0 mW for each of the
-eight 128x64 macros) and about 25 mW for the logic, 57 mW in all, about 1
-W/mm\ :sup:`2` over the block. The routed design's figure on the sustained
-workload replaces the logic estimate.
+On the sustained workload at the typical corner the block draws 111.3 mW
+(run r11), about 2 W/mm\ :sup:`2`. It is an estimate, because 99.4 mW of it
+is macro power from the SRAM models (their Liberty power plus the
+specification's 3.0 and 1.0 mW for each 256x256 and 128x64 macro). Its
+worst static drop is 1.96% (13.7 mV), also an estimate.
 
 
 Keep-out
@@ -351,8 +357,9 @@ Keep-out
 
 The chip's process and temperature monitor is placed by the top in a hole
 of 20 x 20 um with a 2 um halo, centred at 40% of the block's width and 45%
-of its height from its lower-left corner, (79.2, 133.65) um at 198 x 297
-um. The block puts no cells and no wires on M1 to M4 in the 24 x 24 um
+of its height from its lower-left corner, (76.529, 129.276) um on the
+built outline, so the square runs from (64.529, 117.276) to (88.529,
+141.276). The block puts no cells and no wires on M1 to M4 in the 24 x 24 um
 square. Its own signals on M5 to M7 and its power straps on M5 to M9 pass
 over it.
 
@@ -362,7 +369,6 @@ Estimates
 
 The kit's SRAM models are abstract and have a typical view only, so these
 figures are estimates: every timing figure of a path through a macro (with
-10% derate in place of slow and fast views), the macro powers and the IR
-figures that use them, and the Liberty arcs of the block that pass through
-a macro. The outline and band heights rest on the architecture's cell
-estimate until the first synthesis replaces it.
+10% derate in place of slow and fast views), the macro powers, the total
+power and the static drop that use them, and the Liberty arcs of the block
+that pass through a macro.
