@@ -48,7 +48,7 @@ bench:
 # the whole sign-off from a clean build to GDS, with the project's own checks
 # (make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
-signoff: finish corner-timing layout-check scan-shift four-state vt-mix
+signoff: finish corner-timing timing-model-check layout-check scan-shift four-state vt-mix
 	signoff run signoff/fvp.toml -j 12 $(SIGNOFF_ARGS) --out build/signoff/fvp
 
 # sign-off's early checks of the constraints and taps on the placed design
