@@ -190,4 +190,6 @@ budget or estimate wrong without a functional effect).
      - bench run test=bist (a START written with a pin start starts the stack
        after ``bist_done`` rises, with results matching the model and
        CORE_READY 0 until it is done, and an ABORT during the run withdraws
-       it)
+       it), and bench run test=collision (the pin edge swept over every
+       ``clk_core`` cycle of a START's crossing, STATUS read on every
+       ``hclk`` cycle)

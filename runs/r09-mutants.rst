@@ -117,7 +117,7 @@ START behind a pin start, passes on all four copies.
 Figures
 =======
 
-The draw was repeated on commit c8cf1e9, with the collision run in the bench::
+The draw was repeated on commit c8cf1e9 (run r17), with the collision run in the bench::
 
   signoff run signoff/fvp.toml --only coverage,mutants --out build/signoff-h1mut
   PASS  coverage     3 of 3 items passed, 963 s

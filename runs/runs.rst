@@ -180,6 +180,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.9%
      - r16-hold-correlation.rst
+   * - r17
+     - c8cf1e9
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r09-mutants.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
