@@ -14,14 +14,14 @@ Its ports and registers are specified in *FVP interface*.
 Pins by edge
 ============
 
-The pins stand where the routed layout of run r13 places them, at its
+The pins stand where the routed layout of run r18 places them, at its
 outline of 191.322 x 287.280 um. Positions are the centres of the pin
 shapes from the lower-left corner. Signal pins are 0.084 x 0.024 um on M4
 on the west and east edges, 0.096 um apart or a multiple of it, and 0.018
 x 0.037 um on M3 on the south edge, 0.072 um apart or a multiple of it.
 ``pix_tdata`` and ``res_tdata`` run in bit order with bit 0 lowest.
 
-.. list-table:: Pins as placed (run r15, pin order view)
+.. list-table:: Pins as placed (run r18, pin order view)
    :header-rows: 1
    :widths: 10 52 8 8 22
 
@@ -346,7 +346,7 @@ stack processor plan*, section Power grid and IR drop, gives the pad
 positions and the measured drop.
 
 On the sustained workload at the typical corner the block draws 111.3 mW
-(run r11), about 2 W/mm\ :sup:`2`. It is an estimate, because 99.4 mW of it
+(run r18), about 2 W/mm\ :sup:`2`. It is an estimate, because 99.4 mW of it
 is macro power from the SRAM models (their Liberty power plus the
 specification's 3.0 and 1.0 mW for each 256x256 and 128x64 macro). Its
 worst static drop is 1.96% (13.7 mV), also an estimate.

@@ -663,7 +663,7 @@ BIST register map
 The instance names are those of the flat hand-off netlist, in which each
 keeps its RTL path with dots as one escaped name. The names S0 to C3 and
 the corners are those of the floorplan in *FVP stack processor plan*,
-section Macro placement, as built (run r11). A macro's number is its bit
+section Macro placement, as built (run r18). A macro's number is its bit
 in BIST_FAIL and the i of its BIST_ADDR_i.
 
 A run clears BIST_FAIL, every BIST_ADDR_i, ``bist_done`` and ``bist_fail``

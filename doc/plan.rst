@@ -581,11 +581,11 @@ offset of each port register.
 
 The table gives the insertion delay of each tree in the routed layout with
 extracted parasitics, over the clock pins of its registers, in the func
-mode (run r16). The bist and shift modes give the same arrivals. The macro
+mode (run r18). The bist and shift modes give the same arrivals. The macro
 clock pins are not counted, and the spread is the latest arrival less the
 earliest.
 
-.. list-table:: Clock insertion delay (run r16)
+.. list-table:: Clock insertion delay (run r18)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -852,7 +852,7 @@ macros sit flush with the edge with their pins on tracks.
 
    * - Figure
      - Architecture estimate
-     - As built (run r11)
+     - As built (run r18)
    * - Standard cells
      - 38,600 cells, 5,900 um\ :sup:`2`
      - 25,165 cells, 3,955 um\ :sup:`2`
@@ -945,11 +945,11 @@ Macro placement
 ---------------
 
 Every macro is placed by the floorplan and fixed. The placement below is
-that of the floorplan stage of run r11, and the ECO layout of run r16 has
-the same. R0 and MY appear in the DEF as N and FN. The pins of every macro
+that of the closing layout (run r18), whose floorplan has not changed since
+run r11. R0 and MY appear in the DEF as N and FN. The pins of every macro
 lie on M4 along one side edge, the west edge in R0 and the east edge in MY.
 
-.. list-table:: Macro placement (run r11)
+.. list-table:: Macro placement (run r18)
    :header-rows: 1
    :widths: 14 40 14 32
 
@@ -1004,7 +1004,7 @@ macro, the BIST bus and two mismatch flags, about 550 signals. In 20 um
 there are 555 vertical tracks on M3, 416 on M5 and 312 on M7, 1,283 in all,
 so the channel uses about 43% of its vertical tracks. The buses of the
 north row run down the channels into the state update region, and those of
-the south row run up into it. As placed (run r11), the 256 read registers
+the south row run up into it. As placed (run r18), the 256 read registers
 of the state update (``old_state``) lie at x 104 to 135 and y 140 to 183,
 centred at (121.1, 160.0), so the channel mouths are from about 55 um
 (channel B, north row) to about 130 um (channel A, south row) away from
@@ -1016,7 +1016,7 @@ Keep-out
 The chip's process and temperature monitor is 20 x 20 um, with a halo of 2
 um. Its centre is at 40% of the width and 45% of the height, rounded to the
 database unit (1 nm), so the blocked square runs from (64.529, 117.276) to
-(88.529, 141.276) in the layout (run r11). It holds a placement blockage
+(88.529, 141.276) in the layout (run r18). It holds a placement blockage
 and routing obstructions on M1 to M4, all 24 x 24 um, and the rows that
 cross it are cut at its edges. It lies in the state update region between
 the mouths of channels A and B, so the read and write buses pass around it
@@ -1032,10 +1032,10 @@ these spans the pin placer puts each pin near its logic. Neighbouring pins
 are 0.096 um (two M4 tracks) or a multiple of it apart on the west and east
 edges, and 0.072 um (two M3 tracks) or a multiple of it on the south edge.
 ``pix_tdata`` and ``res_tdata`` are placed in bit order, bit 0 lowest, at
-the least pitch. The table gives the pins of the floorplan of run r11,
-which the later stages and the ECO layout of run r16 keep.
+the least pitch. The table gives the pins of the closing layout (run r18),
+which are those of the floorplan since run r11.
 
-.. list-table:: Pins as placed (run r11)
+.. list-table:: Pins as placed (run r18)
    :header-rows: 1
    :widths: 10 50 10 8 22
 
@@ -1179,14 +1179,14 @@ above. The activity comes from a simulation without cell delays, so glitch
 power is not counted. Every figure but the standard cells' rests on the
 SRAM models and is an estimate.
 
-.. list-table:: Power and static drop at the typical corner (run r11)
+.. list-table:: Power and static drop at the typical corner (run r18)
    :header-rows: 1
    :widths: 55 45
 
    * - Figure
      - Value
-   * - Standard cells (clock 2.0, sequential 4.3, combinational 5.5 mW)
-     - 11.8 mW
+   * - Standard cells (clock 2.0, sequential 4.3, combinational 5.6 mW)
+     - 11.9 mW
    * - Eight 128x64 macros (Liberty 44.2 mW, estimate 8 x 1.0 mW)
      - 52.2 mW, estimate
    * - Eight 256x256 macros (Liberty 23.2 mW, estimate 8 x 3.0 mW)
@@ -1194,7 +1194,7 @@ SRAM models and is an estimate.
    * - Total
      - 111.3 mW, estimate, 2.0 W/mm\ :sup:`2` over the die
    * - Worst drop on VDD
-     - 1.50% (10.5 mV), estimate, at (12.609, 177.66) between L2 and L3
+     - 1.51% (10.6 mV), estimate, at (12.609, 177.66) between L2 and L3
    * - Worst drop on VSS
      - 1.96% (13.7 mV), estimate, at L2 (6.18, 171.024)
 
@@ -1284,7 +1284,7 @@ The read path's 180 um of wire exceeds the 150 um that the architecture
 allowed and still leaves 430 ps. As placed, the centre of the read
 registers lies up to about 130 um from a channel mouth (section Macro
 placement), more than the 96 um budgeted, and the worst setup slack at
-those registers is +199 ps at SS, an estimate (run r11). The macro's hold
+those registers is +199 ps at SS, an estimate (run r18). The macro's hold
 time of 50 ps (plus 10%) at every corner calls for hold repair on the short
 paths from the collar to the macro, which the macro clock pins on the
 register tree keep small. With a minimum input delay of 0, the hold check

@@ -3,16 +3,16 @@ fvp,bench_bist_cycles,2572
 fvp,bench_cycles,38940
 fvp,bench_frame_cycles,3072
 fvp,bench_stall_cycles,0
-fvp,cell_area_um2,5316.31
+fvp,cell_area_um2,5340.57
 fvp,core_area_um2,54859.7
 fvp,die_area_um2,54963
 fvp,excepted_endpoints,2013
 fvp,exceptions,14
-fvp,hold_slack_ns,0.001121
+fvp,hold_slack_ns,0.008248
 fvp,max_delays_ns,29
 fvp,period_ns,1
-fvp,power_mw,111.286
-fvp,setup_slack_ns,0.045628
+fvp,power_mw,111.326
+fvp,setup_slack_ns,0.045646
 fvp,synth_cells,25165
 fvp,timed_endpoints,50811
-fvp,wire_length_um,535935
+fvp,wire_length_um,536278
