@@ -200,6 +200,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.9%
      - r18-closing.rst
+   * - r19
+     - ea582b1
+     - release run
+     - +45.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 54.9%
+     - r19-release.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
