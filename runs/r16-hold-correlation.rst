@@ -13,8 +13,8 @@ The port budgets are set against a register clock pin near the mean arrival of t
 which the constraints pick (through sign-off's helper) at the moment they are read. The ECO read
 its constraints right after the database, before the extracted wires, so the pick came from
 unextracted delays. Sign-off reads the constraints after its parasitics, one corner a session.
-The other differences were measured one at a time on the same database, with laypnr sessions that
-changed a single input:
+The other differences were measured one at a time on the same database, in sessions of the
+layout tool that each changed a single input:
 
 .. list-table::
    :header-rows: 1
@@ -49,10 +49,10 @@ changed a single input:
      - +45.6 ps
 
 Reading the constraints after the wires removes 3.8 ps of the 4.9 ps at FF. The rest is the
-extraction: laypnr's extraction of this layout holds 95.7 pF of net capacitance, sign-off's
+extraction: the layout tool's extraction of this layout holds 95.7 pF of net capacitance, sign-off's
 89.4 pF (7% less), and with sign-off's own SPEF read into a flow session hold equals sign-off's
 at FF and comes within 0.1 ps at SS. Setting the cut resistances and the model index as sign-off
-does changes nothing in laypnr's extraction. Both read the same derates (5% on cells and nets, 10%
+does changes nothing in the layout tool's extraction. Both read the same derates (5% on cells and nets, 10%
 on the macros), propagate the same clocks and read the kit's Liberty views of the cells, except
 that sign-off's copies of the sequential views drop the clock gate's ``when`` condition. Setup at SS still reads 6.4 ps worse in the flow with sign-off's SPEF;
 that part was not traced, and it leaves the flow pessimistic.
