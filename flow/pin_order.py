@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import os
 import re
 import sys
 
@@ -25,9 +26,10 @@ def read_pins(path):
         text = handle.read()
     units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
     die = re.search(r"^\s*DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
     section = re.search(r"^PINS\s+(\d+)\s*;(.*?)^END PINS", text, re.M | re.S)
-    if not units or not die or not section:
-        raise SystemExit(f"FAIL {path}: no UNITS, DIEAREA or PINS section")
+    if not design or not units or not die or not section:
+        raise SystemExit(f"FAIL {path}: no DESIGN, UNITS, DIEAREA or PINS section")
     scale = int(units.group(1))
     outline = [int(value) for value in die.groups()]
     pins = []
@@ -79,7 +81,7 @@ def read_pins(path):
     declared = int(section.group(1))
     if declared != len(pins):
         raise SystemExit(f"FAIL {path}: PINS declares {declared} pins, {len(pins)} read")
-    return scale, outline, pins
+    return design.group(1), scale, outline, pins
 
 
 def shapes_of(pin, scale, outline, path):
@@ -125,7 +127,7 @@ def main():
     parser.add_argument("--output", required=True, help="CSV file to write")
     arguments = parser.parse_args()
 
-    scale, outline, pins = read_pins(arguments.def_file)
+    design, scale, outline, pins = read_pins(arguments.def_file)
     rows = [row for pin in pins for row in shapes_of(pin, scale, outline, arguments.def_file)]
 
     # order along each edge, west to east on the south and north edges and over the core,
@@ -137,9 +139,17 @@ def main():
         for order, row in enumerate(along, 1):
             row["order"] = order
 
+    # The first line names the generator and the DEF by its file name alone, so that views built in
+    # different folders compare equal. The die outline follows as a row of its own.
     with open(arguments.output, "w", newline="") as handle:
-        writer = csv.writer(handle)
+        handle.write(f"# written by flow/pin_order.py from {os.path.basename(arguments.def_file)} of {design}\n")
+        writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(["pin", "direction", "use", "edge", "order", "layer", "x_um", "y_um", "width_um", "height_um"])
+        writer.writerow([
+            design, "", "outline", "", "", "",
+            f"{(outline[0] + outline[2]) / 2 / scale:.3f}", f"{(outline[1] + outline[3]) / 2 / scale:.3f}",
+            f"{(outline[2] - outline[0]) / scale:.3f}", f"{(outline[3] - outline[1]) / scale:.3f}",
+        ])
         for row in sorted(rows, key=lambda row: ((EDGES + ("core",)).index(row["edge"]), row["order"])):
             writer.writerow([
                 row["pin"], row["direction"], row["use"], row["edge"], row["order"], row["layer"],

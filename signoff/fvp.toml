@@ -89,6 +89,13 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "AHB-Lite subordinate inputs that a register file with no wait on bursts or locks does not need; HTRANS bit 0 only tells SEQ from NONSEQ"
 
 
+# views that every release keeps
+# The top was built against the pin order view of release 1.0, whose first row is the die
+# outline, so each rebuild must give that view again.
+[[rebuilt]]
+committed = "views/fvp_pins_1.0.csv"
+built = "$build/final/fvp_pins.csv"
+
 # own checks on bad inputs
 [[fault]]
 name = "scan_chain_skips_flop"
