@@ -31,7 +31,7 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS = $(foreach flavor,$(CELL_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_ALLOW_EMPTY = fakeram7_256x256|fakeregfile_128x64
 
-.PHONY: cts route eco finish gds views picture timing-model-check
+.PHONY: cts route eco finish gds views picture unit-picture timing-model-check
 
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/6_final.odb
@@ -42,6 +42,7 @@ views: $(foreach view,$(MODEL_VIEWS),$(FINAL_DIR)/fvp_$(view).lib) $(FINAL_DIR)/
   $(foreach corner,$(SPEF_CORNERS),$(FINAL_DIR)/fvp_$(corner).spef) \
   $(foreach view,$(SDC_VIEWS),$(FINAL_DIR)/fvp_$(view).sdc) $(FINAL_DIR)/fvp_pins.csv
 picture: $(FINAL_DIR)/fvp.png
+unit-picture: $(FINAL_DIR)/fvp_units.png
 
 # clock tree and repair at both corners
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb layout-force
@@ -164,6 +165,11 @@ $(FINAL_DIR)/fvp.png: $(FINAL_DIR)/picture.sha256
 	env $(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/7_eco.def PICTURE=$@ \
 	  $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) flow/route_picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# placement by unit for the run records, drawn from the routed DEF
+$(FINAL_DIR)/fvp_units.png: $(LAYOUT_DIR)/7_eco.odb flow/unit_picture.py
+	mkdir -p $(VIEW_WORK) && $(PYTHON_EXE) flow/unit_picture.py --def $(LAYOUT_DIR)/7_eco.def --lef $(STREAM_LEFS) \
+	  --output $@ > $(VIEW_WORK)/units.txt && cat $(VIEW_WORK)/units.txt
 
 # small picture for the README, committed with its generator (make doc-picture)
 .PHONY: doc-picture
