@@ -52,7 +52,8 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha256
 	$(call layout_run,2_pdn,flow/pdn.tcl,$(LAYOUT_THREADS))
 
 $(LAYOUT_DIR)/3_scan.sha256: $(LAYOUT_DIR)/2_pdn.odb layout-force
-	@$(call layout_stamp,$@,flow/scan.tcl flow/libraries.tcl $(LAYOUT_DIR)/2_pdn.odb,$(SCAN_CHAINS) $(PLACE_DENSITY))
+	@$(call layout_stamp,$@,flow/scan.tcl flow/scan_stitch.tcl flow/libraries.tcl $(LAYOUT_DIR)/2_pdn.odb,\
+	  $(SCAN_CHAINS) $(PLACE_DENSITY))
 $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.sha256
 	$(call layout_run,3_scan,flow/scan.tcl,$(PLACE_THREADS))
 
@@ -68,8 +69,9 @@ $(LAYOUT_DIR)/4_place.png: $(LAYOUT_DIR)/4_place.odb flow/picture.tcl
 	  $(OPENROAD) -exit -no_splash -threads $(LAYOUT_THREADS) flow/picture.tcl > $(LAYOUT_DIR)/4_place_picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/4_place_picture.log; exit 1; }
 
-# floorplan and scan targets held against the placed design
-layout-check: $(LAYOUT_DIR)/4_place.odb
+# floorplan targets held against the placed design, and the scan chains as the clock tree stage
+# stitched them again
+layout-check: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/5_cts.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
 	  --placed $(LAYOUT_DIR)/4_place.def --chains $(LAYOUT_DIR)/scan_chains.tsv \
 	  --platform $(PLATFORM_DIR) --settings flow/layout.mk --package rtl/fvp_pkg.sv
