@@ -13,6 +13,7 @@ UTILIZATION_TOLERANCE = 0.5
 CHANNEL_UM = {"fakeram7_256x256": 20.0, "fakeregfile_128x64": 14.0}
 NORTH_ROW = re.compile(r"^u_state_update[./]u_bank_[4-7][./]u_macro$")
 MAX_CHAIN_LENGTH = 1000
+SCAN_CLOCK_ORDER = ["hclk", "clk_core"]
 TOP_SIGNAL_LAYER = 7
 
 
@@ -280,6 +281,7 @@ def check_chains(checks, placed, chains_path, package_path):
             if before["cell"] != "lockup" and after["cell"] != "lockup" and before["domain"] != after["domain"]:
                 crossings.append("chain %d at %s" % (k, after["instance"]))
     checks.report("chains-domains", not crossings, "%d domain changes without a lockup latch" % len(crossings))
+    check_chain_clocks(checks, chains)
     listed = [plain(r["instance"]) for rows in chains.values() for r in rows if r["cell"] != "lockup"]
     scan_flops = {c["name"] for c in placed["components"] if c["master"].startswith("SDF")}
     missing = scan_flops - set(listed)
@@ -288,6 +290,46 @@ def check_chains(checks, placed, chains_path, package_path):
     checks.report("chains-cover", not missing and not repeated and not unknown,
                   "%d scan flops, %d not in a chain, %d listed twice, %d not in the layout"
                   % (len(scan_flops), len(missing), repeated, len(unknown)))
+
+
+def clock_of(row):
+    return row["domain"].split("/")[0]
+
+
+# A chain changes clock at most once, from hclk to clk_core, through one lockup latch, so that
+# every scan output leaves on clk_core.
+def check_chain_clocks(checks, chains):
+    changing = []
+    disordered = []
+    misplaced = []
+    for k, rows in sorted(chains.items()):
+        rows = sorted(rows, key=lambda r: int(r["position"]))
+        clocks = [clock_of(r) for r in rows if r["cell"] != "lockup"]
+        changes = sum(1 for before, after in zip(clocks, clocks[1:]) if before != after)
+        if changes > 1:
+            changing.append("chain %d changes %d times" % (k, changes))
+        ranks = [SCAN_CLOCK_ORDER.index(c) if c in SCAN_CLOCK_ORDER else -1 for c in clocks]
+        if -1 in ranks or ranks != sorted(ranks) or clocks[-1:] != SCAN_CLOCK_ORDER[-1:]:
+            disordered.append("chain %d (%s)" % (k, " ".join(c for i, c in enumerate(clocks)
+                                                              if i == 0 or c != clocks[i - 1])))
+        for i, row in enumerate(rows):
+            before = rows[i - 1] if i > 0 else None
+            after = rows[i + 1] if i + 1 < len(rows) else None
+            if row["cell"] == "lockup":
+                at_change = (before is not None and after is not None and "lockup" not in
+                             (before["cell"], after["cell"]) and clock_of(before) != clock_of(after)
+                             and row["domain"] == before["domain"])
+                if not at_change:
+                    misplaced.append("chain %d position %s, a latch away from a change of clock"
+                                     % (k, row["position"]))
+            elif after is not None and after["cell"] != "lockup" and clock_of(row) != clock_of(after):
+                misplaced.append("chain %d position %s, a change of clock without a latch" % (k, after["position"]))
+    checks.report("chains-clock-changes", not changing, "%d chains change clock more than once%s" % (
+        len(changing), (": " + ", ".join(changing[:3])) if changing else ""))
+    checks.report("chains-clock-order", not disordered, "%d chains not in the order %s%s" % (
+        len(disordered), " then ".join(SCAN_CLOCK_ORDER), (": " + "; ".join(disordered[:3])) if disordered else ""))
+    checks.report("chains-lockup", not misplaced, "%d lockup latches out of place or missing%s" % (
+        len(misplaced), (": " + "; ".join(misplaced[:3])) if misplaced else ""))
 
 
 def check_layers(checks, placed, settings_path):
