@@ -115,14 +115,24 @@ $(FINAL_DIR)/fvp_pins.csv: $(LAYOUT_DIR)/7_eco.odb flow/pin_order.py
 	  > $(VIEW_WORK)/pins.txt && cat $(VIEW_WORK)/pins.txt
 
 # each timing view read back at a top with one instance of the block, against the routed block's
-# own timing of the same ports in the same mode and corner. MODEL_LIB_DIR=FOLDER takes the views
-# from another folder, with their reports in MODEL_CHECK_DIR.
+# own timing of the same ports in the same mode and corner, setup and clock to output in every
+# view, hold and the min clock to output as well at FF. MODEL_LIB_DIR=FOLDER takes the views from
+# another folder, with their reports in MODEL_CHECK_DIR.
 MODEL_LIB_DIR ?= $(FINAL_DIR)
 MODEL_CHECK_DIR ?= $(VIEW_WORK)/model_check
 MODEL_CHECK_PORTS_func = pix_* res_* ahb_*
 MODEL_CHECK_PORTS_shift = pix_* res_* ahb_* scan_in* scan_out*
+MODEL_CHECK_HOLD_VIEWS = func_FF
+
+# tolerances, as a share of the path delays of each arc
+# A view has one clock-to-output table a pin, written from the late path without on-chip
+# variation, and a top reads it for hold as well. At FF it comes 5.2 to 6.8% over the block's own
+# early arrival, 5.3% of which is the early derate that the top applies to the views, so the min
+# clock to output is held to 8%.
 MODEL_CHECK_SHARE = 0.05
+MODEL_CHECK_MIN_OUTPUT_SHARE = 0.08
 PORT_TIMING_ENV = SIDE=$(1) MODE=$(2) CORNER=$(3) PORT_PATTERNS='$(MODEL_CHECK_PORTS_$(2))' VIEW_WORK=$(VIEW_WORK) \
+  PORT_DELAYS='max$(if $(filter $(2)_$(3),$(MODEL_CHECK_HOLD_VIEWS)), min)' \
   MODE_SDC=constraints/fvp_$(2).sdc VIEW_SDC=$(FINAL_DIR)/fvp_$(2)_$(3).sdc VIEW_SPEF=$(FINAL_DIR)/fvp_$(3).spef \
   BLOCK_LEF=$(FINAL_DIR)/fvp.lef BLOCK_NETLIST=$(FINAL_DIR)/fvp.v MODEL_LIB=$(MODEL_LIB_DIR)/fvp_$(2)_$(3).lib
 
@@ -145,7 +155,8 @@ timing-model-check: $(foreach view,$(MODEL_VIEWS),$(VIEW_WORK)/ports_block_$(vie
 	@status=0; for view in $(MODEL_VIEWS); do \
 	  $(PYTHON) scripts/compare_port_timing.py --block $(VIEW_WORK)/ports_block_$$view.tsv \
 	    --model $(MODEL_CHECK_DIR)/ports_model_$$view.tsv --label "$$view" --config $(CROSSING_CONFIG) \
-	    --share $(MODEL_CHECK_SHARE) --table $(MODEL_CHECK_DIR)/ports_$$view.txt || status=1; \
+	    --share $(MODEL_CHECK_SHARE) --min-output-share $(MODEL_CHECK_MIN_OUTPUT_SHARE) \
+	    --table $(MODEL_CHECK_DIR)/ports_$$view.txt || status=1; \
 	done; exit $$status
 
 # layout stream

@@ -61,11 +61,11 @@ proc ps {seconds} {
 
 # worst path end of a port to or from a register of its own clock, or else the worst crossing
 # into another clock, which the block bounds by set_max_delay and its view times as a check
-proc port_path_end {port direction} {
+proc port_path_end {port direction delay} {
   if {$direction eq "input"} {
-    set path_ends [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    set path_ends [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   } else {
-    set path_ends [find_timing_paths -to $port -path_delay max -group_path_count 50 -endpoint_path_count 50]
+    set path_ends [find_timing_paths -to $port -path_delay $delay -group_path_count 50 -endpoint_path_count 50]
   }
   set worst ""
   set crossing ""
@@ -98,37 +98,48 @@ proc port_path_end {port direction} {
   return [list own $worst]
 }
 
-# one line a port: name, direction, clock, figure and the delays that the 5% derate acts on
-# An input's figure is the time before the capturing edge at the clock pin by which its data must
-# reach the pin, uncertainty included, and an output's the arrival after the launching edge, so
-# that neither depends on the reference pins of the block's own constraints.
+# one line a port and path delay: name, direction, max or min, clock, figure and the delays that
+# the tolerance is a share of
+# An input's max figure is the time before the capturing edge at the clock pin by which its data
+# must reach the pin, and its min figure the time after the same edge for which the data must
+# stay, uncertainty included in both. An output's figure is the arrival after the launching edge.
+# None depends on the reference pins of the block's own constraints.
 set out [open $::env(PORT_TIMING) w]
 set count 0
 foreach port [lsort -dictionary [lmap port [get_ports $::env(PORT_PATTERNS)] {get_full_name $port}]] {
   set direction [get_property [get_ports $port] direction]
-  lassign [port_path_end [get_ports $port] $direction] kind path_end
-  if {$path_end eq ""} {
-    puts $out [join [list $port $direction - - -] \t]
-    continue
+  foreach delay $::env(PORT_DELAYS) {
+    lassign [port_path_end [get_ports $port] $direction $delay] kind path_end
+    if {$path_end eq ""} {
+      puts $out [join [list $port $direction $delay - - -] \t]
+      continue
+    }
+    if {$kind eq "crossing"} {
+      set clocks [get_name [get_property $path_end startpoint_clock]]>[get_name [get_property $path_end endpoint_clock]]
+      puts $out [join [list $port $direction $delay $clocks - -] \t]
+      continue
+    }
+    set clock [get_name [get_property $path_end endpoint_clock]]
+    set arrival [ps [$path_end data_arrival_time]]
+    if {$direction eq "input"} {
+      # The data start at the block's own pin: the port itself in the block, where the driving cell's
+      # delay is in its arrival, and the instance pin behind the top's port and driver.
+      set start [get_property [lindex [get_property $path_end points] [expr {$side eq "block" ? 0 : 1}]] arrival]
+      set slack [get_property $path_end slack]
+      if {$delay eq "max"} {
+        set period [get_property [get_property $path_end endpoint_clock] period]
+        set figure [expr {$period - $slack - $start}]
+      } else {
+        set figure [expr {$start - $slack}]
+      }
+      set delays [expr {$arrival - $start + [ps [$path_end target_clk_delay]]}]
+    } else {
+      set figure $arrival
+      set delays $arrival
+    }
+    puts $out [join [list $port $direction $delay $clock [format %.2f $figure] [format %.2f $delays]] \t]
+    incr count
   }
-  if {$kind eq "crossing"} {
-    set clocks [get_name [get_property $path_end startpoint_clock]]>[get_name [get_property $path_end endpoint_clock]]
-    puts $out [join [list $port $direction $clocks - -] \t]
-    continue
-  }
-  set clock [get_name [get_property $path_end endpoint_clock]]
-  set arrival [ps [$path_end data_arrival_time]]
-  if {$direction eq "input"} {
-    set start [get_property [lindex [get_property $path_end points] 0] arrival]
-    set period [get_property [get_property $path_end endpoint_clock] period]
-    set figure [expr {$period - [get_property $path_end slack] - $start}]
-    set delays [expr {$arrival - $start + [ps [$path_end target_clk_delay]]}]
-  } else {
-    set figure $arrival
-    set delays $arrival
-  }
-  puts $out [join [list $port $direction $clock [format %.2f $figure] [format %.2f $delays]] \t]
-  incr count
 }
 close $out
-puts "$side $corner: $count ports timed, written to $::env(PORT_TIMING)"
+puts "$side $corner: $count port arcs timed ($::env(PORT_DELAYS)), written to $::env(PORT_TIMING)"

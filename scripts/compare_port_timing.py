@@ -7,7 +7,12 @@ import sys
 import tomllib
 
 
+ARCS = {("input", "max"): "setup", ("input", "min"): "hold",
+        ("output", "max"): "clock to output", ("output", "min"): "min clock to output"}
+
+
 def read_ports(path):
+    """Timing of each port and path delay (max or min), keyed by both."""
     ports = {}
     try:
         with open(path) as handle:
@@ -16,14 +21,14 @@ def read_ports(path):
         raise SystemExit(f"FAIL {path}: {error.strerror}")
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
-        if len(fields) != 5 or fields[1] not in ("input", "output"):
+        if len(fields) != 6 or fields[1] not in ("input", "output") or fields[2] not in ("max", "min"):
             raise SystemExit(f"FAIL {path} line {number}: not a port line: {line!r}")
-        name, direction, clock, figure, delays = fields
+        name, direction, delay, clock, figure, delays = fields
         if clock == "-" or ">" in clock:
-            ports[name] = (direction, None if clock == "-" else clock, None, None)
+            ports[name, delay] = (direction, None if clock == "-" else clock, None, None)
             continue
         try:
-            ports[name] = (direction, clock, float(figure), float(delays))
+            ports[name, delay] = (direction, clock, float(figure), float(delays))
         except ValueError:
             raise SystemExit(f"FAIL {path} line {number}: not a number: {line!r}")
     if not ports:
@@ -57,6 +62,8 @@ def main():
     parser.add_argument("--label", required=True, help="mode and corner, for the report")
     parser.add_argument("--config", required=True, help="sign-off configuration with the untimed ports")
     parser.add_argument("--share", type=float, default=0.05, help="tolerance, as a share of the path's delays")
+    parser.add_argument("--min-output-share", type=float, default=0.05,
+                        help="tolerance of the min clock-to-output arcs, the same way")
     parser.add_argument("--table", required=True, help="file for the table of every port")
     arguments = parser.parse_args()
 
@@ -69,61 +76,64 @@ def main():
     untimed = []
     crossings = []
 
-    for port in sorted(set(block) | set(model)):
-        if port not in block or port not in model:
-            failures.append(f"{port}: missing from the {'block' if port not in block else 'model'} report")
+    for key in sorted(set(block) | set(model)):
+        port, delay = key
+        label = port if delay == "max" else f"{port} (min)"
+        if key not in block or key not in model:
+            failures.append(f"{label}: missing from the {'block' if key not in block else 'model'} report")
             continue
-        block_direction, block_clock, block_figure, delays = block[port]
-        model_direction, model_clock, model_figure, _ = model[port]
+        block_direction, block_clock, block_figure, delays = block[key]
+        model_direction, model_clock, model_figure, _ = model[key]
         if block_direction != model_direction:
-            failures.append(f"{port}: {block_direction} in the block, {model_direction} in the model")
+            failures.append(f"{label}: {block_direction} in the block, {model_direction} in the model")
             continue
         if block_clock is None and model_clock is None:
             if listed(port, allowed):
-                untimed.append(port)
+                untimed.append(label)
             else:
-                failures.append(f"{port}: no timed path in the block or the model, and not listed as unread or constant")
+                failures.append(f"{label}: no timed path in the block or the model, and not listed as unread or constant")
             continue
         if block_clock and model_clock and ">" in block_clock + model_clock:
             if block_clock == model_clock:
-                crossings.append(f"{port} ({block_clock})")
+                crossings.append(f"{label} ({block_clock})")
             else:
-                failures.append(f"{port}: {block_clock} in the block, {model_clock} in the model")
+                failures.append(f"{label}: {block_clock} in the block, {model_clock} in the model")
             continue
         if block_clock is None or model_clock is None:
             side = "block" if block_clock is None else "model"
-            failures.append(f"{port}: no timed path in the {side}")
+            failures.append(f"{label}: no timed path in the {side}")
             continue
         if block_clock != model_clock:
-            failures.append(f"{port}: clock {block_clock} in the block, {model_clock} in the model")
+            failures.append(f"{label}: clock {block_clock} in the block, {model_clock} in the model")
             continue
+        arc = ARCS[block_direction, delay]
         difference = model_figure - block_figure
-        tolerance = arguments.share * delays
+        share = arguments.min_output_share if arc == "min clock to output" else arguments.share
+        tolerance = share * delays
         verdict = "ok" if abs(difference) <= tolerance else "FAIL"
         if verdict == "FAIL":
-            failures.append(f"{port}: model {model_figure:.2f} ps against block {block_figure:.2f} ps, "
-                            f"off by {difference:+.2f} ps, tolerance {tolerance:.2f} ps")
-        arc = "setup" if block_direction == "input" else "clock to output"
+            failures.append(f"{label}: {arc} {model_figure:.2f} ps in the model against {block_figure:.2f} ps "
+                            f"in the block, off by {difference:+.2f} ps, tolerance {tolerance:.2f} ps")
         rows.append((port, arc, block_clock, block_figure, model_figure, difference, tolerance, verdict))
-        group = groups.setdefault(group_of(port), [arc, block_clock, 0, None])
-        group[2] += 1
-        share = abs(difference) / tolerance if tolerance > 0 else float("inf")
-        if group[3] is None or share > group[3][0]:
-            group[3] = (share, port, block_figure, model_figure, difference, tolerance)
+        group = groups.setdefault((group_of(port), arc), [block_clock, 0, None])
+        group[1] += 1
+        used = abs(difference) / tolerance if tolerance > 0 else float("inf")
+        if group[2] is None or used > group[2][0]:
+            group[2] = (used, port, block_figure, model_figure, difference, tolerance)
 
-    header = f"{'port':<18} {'arc':<16} {'clock':<9} {'block ps':>9} {'model ps':>9} {'diff ps':>8} {'tol ps':>7}  result"
+    header = f"{'port':<18} {'arc':<19} {'clock':<9} {'block ps':>9} {'model ps':>9} {'diff ps':>8} {'tol ps':>7}  result"
     with open(arguments.table, "w") as handle:
         handle.write(header + "\n")
         for port, arc, clock, block_figure, model_figure, difference, tolerance, verdict in rows:
-            handle.write(f"{port:<18} {arc:<16} {clock:<9} {block_figure:9.2f} {model_figure:9.2f} "
+            handle.write(f"{port:<18} {arc:<19} {clock:<9} {block_figure:9.2f} {model_figure:9.2f} "
                          f"{difference:+8.2f} {tolerance:7.2f}  {verdict}\n")
 
     print(f"timing model {arguments.label}: worst port of each group, model at the top against the routed block")
-    print(f"{'group':<14} {'arc':<16} {'clock':<9} {'ports':>5}  {'worst port':<18} {'block ps':>9} "
+    print(f"{'group':<14} {'arc':<19} {'clock':<9} {'ports':>5}  {'worst port':<18} {'block ps':>9} "
           f"{'model ps':>9} {'diff ps':>8} {'tol ps':>7}")
-    for name, (arc, clock, count, worst) in groups.items():
+    for (name, arc), (clock, count, worst) in sorted(groups.items(), key=lambda item: list(ARCS.values()).index(item[0][1])):
         share, port, block_figure, model_figure, difference, tolerance = worst
-        print(f"{name:<14} {arc:<16} {clock:<9} {count:5d}  {port:<18} {block_figure:9.2f} "
+        print(f"{name:<14} {arc:<19} {clock:<9} {count:5d}  {port:<18} {block_figure:9.2f} "
               f"{model_figure:9.2f} {difference:+8.2f} {tolerance:7.2f}")
     if untimed:
         print(f"untimed in both, listed as unread inputs or constant outputs: {' '.join(untimed)}")
@@ -133,14 +143,18 @@ def main():
     for failure in failures:
         print(f"FAIL {arguments.label} {failure}")
     compared = len(rows)
+    ports = {port for port, _ in set(block) | set(model)}
     if failures or not compared:
-        failing = len({failure.split(":")[0] for failure in failures})
-        print(f"FAIL timing model {arguments.label}: {failing} of {len(set(block) | set(model))} ports")
+        failing = len({failure.split(":")[0].removesuffix(" (min)") for failure in failures})
+        print(f"FAIL timing model {arguments.label}: {failing} of {len(ports)} ports")
         return 1
+    shares = f"{arguments.share:.0%}"
+    if any(row[1] == "min clock to output" for row in rows):
+        shares += f" ({arguments.min_output_share:.0%} for min clock to output)"
     worst = max(rows, key=lambda row: abs(row[5]) / row[6] if row[6] > 0 else float("inf"))
-    print(f"PASS timing model {arguments.label}: {compared} ports within {arguments.share:.0%} of their path delays, "
-          f"largest {abs(worst[5]) / worst[6]:.0%} of it at {worst[0]}; {len(untimed)} untimed in both, "
-          f"{len(crossings)} not compared as crossings")
+    print(f"PASS timing model {arguments.label}: {compared} arcs of {len(ports)} ports within {shares} of their path "
+          f"delays, largest {abs(worst[5]) / worst[6]:.0%} of the tolerance at {worst[0]} ({worst[1]}); "
+          f"{len(untimed)} untimed in both, {len(crossings)} not compared as crossings")
     return 0
 
 
