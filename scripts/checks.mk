@@ -4,7 +4,7 @@ CHECKS_DIR = build/checks
 CHECK_SECONDS = 1800
 VERILATOR ?= verilator
 
-.PHONY: scan-shift four-state vt-mix
+.PHONY: scan-shift four-state vt-mix power-breakdown
 
 # $(call need_files,CHECK,FILES)
 need_files = for file in $(2); do \
@@ -80,3 +80,17 @@ VT_MIX_LIMIT = 28
 
 vt-mix:
 	@$(PYTHON) scripts/vt_mix.py --input $(VT_MIX_INPUT) --limit $(VT_MIX_LIMIT)
+
+# power and cells by class on the workload, read from a finished sign-off folder and the layout
+# that it judged, outside make signoff
+POWER_SIGNOFF_DIR ?= build/signoff/fvp
+POWER_DEF ?= $(LAYOUT_DIR)/7_eco.def
+POWER_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.tsv
+POWER_LIBERTY_DIR ?= $(LIB_DIR)
+POWER_DIR = $(CHECKS_DIR)/power_breakdown
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	@$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF_DIR) --def $(POWER_DEF) \
+	  --chains $(POWER_CHAIN_LIST) --liberty $(POWER_LIBERTY_DIR) \
+	  --tsv $(POWER_DIR)/power_breakdown.tsv --rst $(POWER_DIR)/power_breakdown.rst
