@@ -220,6 +220,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.9%
      - r20-release-rebuild.rst
+   * - r21
+     - 7ccda64
+     - sign-off, power breakdown
+     - +45.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 54.9%
+     - r21-power-breakdown.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
