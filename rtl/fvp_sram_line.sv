@@ -49,12 +49,33 @@ module fvp_sram_line (
   assign macro_wdata = collar_select ? {64{bist_data}} : wdata;
   assign macro_wmask = collar_select ? {64{1'b1}} : wmask;
 
+  // macro clock gates: each clock pin sees an edge only in a cycle that uses its port, with the
+  // enable that reaches that port after the collar, so the macro sees the same accesses and holds
+  // its read data between reads as before. The scan stage joins the test enables to scan_en, as it
+  // does for every clock gate of the block.
+  logic read_clk;
+  logic write_clk;
+
+  fvp_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(macro_ren),
+    .test_enable(1'b0),
+    .gclk(read_clk)
+  );
+
+  fvp_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(macro_wen),
+    .test_enable(1'b0),
+    .gclk(write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(macro_ren),
     .raddr_in(macro_raddr),
     .rdata_out(macro_rdata),
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(macro_wen),
     .waddr_in(macro_waddr),
     .wdata_in(macro_wdata),

@@ -27,8 +27,21 @@ module fvp_sram_state (
   assign macro_addr = bist_active ? bist_addr : addr;
   assign macro_wdata = bist_active ? {256{bist_data}} : wdata;
 
-  fakeram7_256x256 u_macro (
+  // macro clock gate: the macro's clock pin sees an edge only in a cycle that accesses it, with the
+  // enable that reaches its ce_in after the collar, so the macro sees the same accesses and holds its
+  // read data between reads as before. The scan stage joins the test enable to scan_en, as it does
+  // for every clock gate of the block.
+  logic macro_clk;
+
+  fvp_clock_gate u_macro_gate (
     .clk(clk),
+    .enable(macro_ce),
+    .test_enable(1'b0),
+    .gclk(macro_clk)
+  );
+
+  fakeram7_256x256 u_macro (
+    .clk(macro_clk),
     .ce_in(macro_ce),
     .we_in(macro_we),
     .addr_in(macro_addr),
