@@ -11,6 +11,8 @@ source $constraint_dir/fvp_collar.sdc
 set_multicycle_path 4 -setup -from $bist_active_registers -to $collar_macros
 # hold stays at the launch edge for the same 4-cycle collar paths
 set_multicycle_path 3 -hold -from $bist_active_registers -to $collar_macros
+# The macro clock gates' enables are timed in one cycle, since the assertion covers only the
+# macro pins.
 
 # test_mode is static within each mode, and the sign-off modes hold it by case analysis, so the flow
 # gives its paths through the reset and read data bypasses two cycles

@@ -12,3 +12,8 @@ read_sdc constraints/fvp_$mode.sdc
 set_propagated_clock [all_clocks]
 
 report_slack_summary $::env(LAYOUT_DIR)/8_timing_${mode}_$corner.rpt
+
+# clock arrival at registers and macros, as sign-off's single-corner timing sees it
+if {$mode eq "func"} {
+  report_clock_tree $::env(LAYOUT_DIR)/8_clock_$corner.rpt
+}

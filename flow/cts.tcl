@@ -58,11 +58,90 @@ for {set round 0} {$round < [llength $buffer_sizes]} {incr round} {
 }
 detailed_placement
 
+# scan chains by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# macro clock pins
+# Each macro clock pin has its own clock gate. The tree builder takes the gate for a register pin,
+# early by the delay below it, and drives the macro through one buffer of its own. That buffer is
+# taken out and the gate grows until the pin meets the tree's slew, which brings the macro pin 10
+# to 20 ps earlier, into the registers' spread, since every macro input needs 50 ps of hold after
+# the macro's edge.
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+set gate_sizes {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macro_gates {}
+foreach inst $macros {
+  foreach name {clk rclk wclk} {
+    set macro_clock [$inst findITerm $name]
+    if {$macro_clock eq "NULL"} {
+      continue
+    }
+    set buffer [driver_of $macro_clock]
+    if {$buffer ne "NULL" && [string match BUF* [[$buffer getMaster] getName]]} {
+      set gate_net [[$buffer findITerm A] getNet]
+      set buffer_net [$macro_clock getNet]
+      if {[llength [$buffer_net getITerms]] != 2} {
+        error "macro clock buffer [$buffer getName] drives more than the macro"
+      }
+      $macro_clock disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      $macro_clock connect $gate_net
+    }
+    set gate [driver_of $macro_clock]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "macro clock pin [$inst getName]/$name has no clock gate"
+    }
+    lappend macro_gates [list $gate "[$inst getName]/$name"]
+  }
+}
+for {set round 0} {$round < [llength $gate_sizes]} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach entry $macro_gates {
+    lassign $entry gate macro_pin
+    set size [lsearch -exact $gate_sizes [[$gate getMaster] getName]]
+    if {[get_property [get_pins $macro_pin] slew_max] > $clock_pin_slew && $size < [llength $gate_sizes] - 1} {
+      $gate swapMaster [$db findMaster [lindex $gate_sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+detailed_placement
+
+set macro_report [open $report_dir/5_cts_macro_clocks.rpt w]
+puts $macro_report [format "%-40s %10s %10s %s" "macro clock pin" "arrival" "slew" "gate"]
+foreach entry $macro_gates {
+  lassign $entry gate macro_pin
+  set pin [get_pins $macro_pin]
+  puts $macro_report [format "%-40s %10.1f %10.1f %s" $macro_pin [get_property $pin arrival_max_rise] \
+    [get_property $pin slew_max] [[$gate getMaster] getName]]
+}
+close $macro_report
 
 report_clock_tree $report_dir/5_cts_clock.rpt
 report_slack_summary $report_dir/5_cts_before_repair.rpt
@@ -70,9 +149,9 @@ report_slack_summary $report_dir/5_cts_before_repair.rpt
 # timing repair at both corners
 repair_design
 set cells_before [llength [$block getInsts]]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set cells_after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set cells_after_hold [llength [$block getInsts]]
 set repair_line [format "setup repair added %d cells, hold repair %d" \
   [expr {$cells_after_setup - $cells_before}] [expr {$cells_after_hold - $cells_after_setup}]]

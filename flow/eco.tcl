@@ -65,7 +65,7 @@ if {$failing > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
 
   set unchanged [dict create]
   foreach inst [$block getInsts] {

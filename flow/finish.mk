@@ -46,7 +46,8 @@ unit-picture: $(FINAL_DIR)/fvp_units.png
 
 # clock tree and repair at both corners
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb layout-force
-	@$(call layout_stamp,$@,flow/cts.tcl $(TIMING_SCRIPTS) $(LAYOUT_DIR)/4_place.odb $(CTS_HOOK),$(ROUTING_SETTINGS))
+	@$(call layout_stamp,$@,flow/cts.tcl flow/scan_reorder.tcl flow/scan_stitch.tcl $(TIMING_SCRIPTS) \
+	  $(LAYOUT_DIR)/4_place.odb $(CTS_HOOK),$(ROUTING_SETTINGS) $(SCAN_CHAINS))
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha256
 	export $(FINISH_ENV) && $(call layout_run,5_cts,flow/cts.tcl,$(CTS_THREADS))
 

@@ -64,9 +64,9 @@ report_slack_summary $report_dir/6_global_route_before_repair.rpt
 # timing repair on the global routes
 repair_design
 set cells_before [llength [$block getInsts]]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 set cells_after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set cells_after_hold [llength [$block getInsts]]
 set repair_line [format "setup repair on global routes added %d cells, hold repair %d" \
   [expr {$cells_after_setup - $cells_before}] [expr {$cells_after_hold - $cells_after_setup}]]

@@ -6,6 +6,24 @@ source [file join [file dirname [info script]] libraries.tcl]
 # of sign-off.
 set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFL* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 set hold_margin 5
+# Release 1.0 closed with 45 ps of setup slack at the slow corner in sign-off, which a later
+# release keeps, so setup repair before detailed routing aims for 40 ps on its estimates.
+set setup_margin 40
+
+# hold repair
+# The kit's delay cells are barred with the other fractional sizes, but the two larger ones give
+# the delay of two or three buffers. Hold repair alone uses them, in LVT and in place of buffers,
+# which it would otherwise string in twos and threes.
+set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin} {
+  global hold_delay_cells
+  set buffers [get_lib_cells BUFx*_ASAP7_75t_*]
+  set_dont_use $buffers
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_delay_cells
+  unset_dont_use $buffers
+}
 
 # Liberty of a corner is the slow-corner list with the corner's name in the file names. The
 # macros have a typical view only, which every corner reads, and the derates of the constraints
@@ -138,16 +156,30 @@ proc report_clock_tree {file} {
     foreach clock [all_clocks] {
       set head "([get_name $clock] ^) r "
       set arrivals [dict create registers {} macros {}]
+      set pins [dict create]
       foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell is_clock_gate]} {
-          continue
+        if {![get_property $cell is_clock_gate] && ![get_property $cell is_memory]} {
+          dict lappend pins registers $pin
         }
-        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-        set at [string first $head $text]
-        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-          dict lappend arrivals [expr {[get_property $cell is_memory] ? "macros" : "registers"}] \
-            [expr {($early + $late) / 2}]
+      }
+      # a 128x64 macro has a read and a write clock pin, each behind its own gate
+      foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "is_memory" *] -filter "name =~ *clk"] {
+        if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] [get_name $clock]] >= 0} {
+          dict lappend pins macros $pin
+        }
+      }
+      set macro_slew 0.0
+      dict for {kind kind_pins} $pins {
+        foreach pin $kind_pins {
+          with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+          set at [string first $head $text]
+          if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            dict lappend arrivals $kind [expr {($early + $late) / 2}]
+          }
+          if {$kind eq "macros"} {
+            set macro_slew [expr {max($macro_slew, [get_property $pin slew_max])}]
+          }
         }
       }
       dict for {kind values} $arrivals {
@@ -156,9 +188,13 @@ proc report_clock_tree {file} {
         }
         set low [tcl::mathfunc::min {*}$values]
         set high [tcl::mathfunc::max {*}$values]
-        lappend lines [format "%-8s %-3s %-9s %5d pins, latency %6.1f to %6.1f ps, mean %6.1f, spread %5.1f" \
+        set line [format "%-8s %-3s %-9s %5d pins, latency %6.1f to %6.1f ps, mean %6.1f, spread %5.1f" \
           [get_name $clock] $corner $kind [llength $values] $low $high \
           [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {$high - $low}]]
+        if {$kind eq "macros"} {
+          append line [format ", slew up to %.1f over the loaded corners" $macro_slew]
+        }
+        lappend lines $line
       }
     }
   }

@@ -15,6 +15,13 @@ need_files = for file in $(2); do \
 models_beside = $$(for model in $(MODELS); do name=$$(basename $${model%.*}); \
   grep -q "^module $$name\b" $(1) || echo $$model; done)
 
+# The layout grows the macros' clock gates, and the Liberty models leave every clock gate out, so
+# each larger gate of the netlist gets the project's ICGx1 model under its own name.
+# $(call gate_models,NETLIST,OUTPUT)
+gate_models = for cell in $$(grep -o '^ *ICGx[0-9a-zA-Z]*_ASAP7_75t_[A-Z]* ' $(1) | sort -u); do \
+  [ $$cell = ICGx1_ASAP7_75t_L ] || sed "s/^module ICGx1_ASAP7_75t_L\b/module $$cell/" tb/models/ICGx1_ASAP7_75t_L.v; \
+  done > $(2)
+
 # $(call need_cell_models,CHECK,OUTPUT)
 need_cell_models = ( $(call cell_models_run,$(2),$(SYNTH_LIBERTY)) ) \
   || { echo "FAIL $(1): no cell models from the Liberty views"; exit 1; }
@@ -40,7 +47,8 @@ scan-shift:
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@$(call need_cell_models,scan-shift,$(SCAN_DIR)/cells.v)
 	@$(PYTHON) scripts/scan_chain_map.py --chains $(SCAN_CHAIN_LIST) --output $(SCAN_DIR)/scan_chain_map.svh
-	@printf '%s\n' $(SCAN_DIR)/cells.v $(call models_beside,$(SCAN_DIR)/cells.v) $(SCAN_NETLIST) \
+	@$(call gate_models,$(SCAN_NETLIST),$(SCAN_DIR)/gates.v)
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(call models_beside,$(SCAN_DIR)/cells.v) $(SCAN_DIR)/gates.v $(SCAN_NETLIST) \
 	  scripts/scan_shift_tb.sv > $(SCAN_DIR)/files.f
 	@echo "scan shift of $(SCAN_NETLIST) in $(SCAN_DIR)"
 	@scripts/run_check.sh scan-shift $(SCAN_DIR)/scan_shift.log $(CHECK_SECONDS) "$(SCAN_COMMAND_$(SCAN_SIM))"
@@ -66,8 +74,9 @@ four-state:
 	  "$(call sim_command,$(FOUR_STATE_DIR)/rtl.f,four_state_tb,,+label=$(FOUR_STATE_LABEL))" || status=1; \
 	if [ -n "$(FOUR_STATE_NETLIST)" ]; then \
 	  $(call need_cell_models,four-state,$(FOUR_STATE_DIR)/cells.v); \
+	  $(call gate_models,$(FOUR_STATE_NETLIST),$(FOUR_STATE_DIR)/gates.v); \
 	  printf '%s\n' $(FOUR_STATE_DIR)/cells.v $(call models_beside,$(FOUR_STATE_DIR)/cells.v) \
-	    $(FOUR_STATE_NETLIST) scripts/four_state_tb.sv \
+	    $(FOUR_STATE_DIR)/gates.v $(FOUR_STATE_NETLIST) scripts/four_state_tb.sv \
 	    > $(FOUR_STATE_DIR)/netlist.f; \
 	  scripts/run_check.sh four-state $(FOUR_STATE_DIR)/netlist.log $(CHECK_SECONDS) \
 	    "$(call sim_command,$(FOUR_STATE_DIR)/netlist.f,four_state_tb,,+label=netlist)" || status=1; \

@@ -89,6 +89,11 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
 reason = "AHB-Lite subordinate inputs that a register file with no wait on bursts or locks does not need; HTRANS bit 0 only tells SEQ from NONSEQ"
 
 
+# release 1.1 target: the macros are clocked only in the cycles that access them
+[[goal]]
+figure = "power_mw"
+max = 70
+
 # views that every release keeps
 # The top was built against the pin order view of release 1.0, whose first row is the die
 # outline, so each rebuild must give that view again.
@@ -118,10 +123,11 @@ command = "make --no-print-directory vt-mix FINAL_DIR=$build/final"
 says = "FAIL vt-mix: SLVT"
 needs = ["$build/final/fvp.v"]
 
-# -o keeps make from placing the design again, since the copy has no placement database.
+# -o keeps make from placing the design and building the tree again, since the copy has no
+# placement or tree database.
 [[fault]]
 name = "state_macro_flipped"
 build = "python3 tests/cases/flip_macro.py $build/layout/4_place.def $build/layout/4_place_flipped.def u_state_update.u_bank_5.u_macro && mv $build/layout/4_place_flipped.def $build/layout/4_place.def"
-command = "make --no-print-directory -o $build/layout/4_place.odb layout-check LAYOUT_DIR=$build/layout"
+command = "make --no-print-directory -o $build/layout/4_place.odb -o $build/layout/5_cts.odb layout-check LAYOUT_DIR=$build/layout"
 says = "FAIL macros-facing: 2 macros whose pins do not face their partner across its channel: u_state_update.u_bank_4.u_macro (FN, pins east)"
-needs = ["$build/layout/1_floorplan.def", "$build/layout/4_place.def"]
+needs = ["$build/layout/1_floorplan.def", "$build/layout/4_place.def", "$build/layout/scan_chains.tsv"]
