@@ -56,9 +56,20 @@ set_input_delay {*}$bus_outside -max $bus_test_delay [get_ports hresetn]
 set_input_delay {*}$bus_outside -min 0 [get_ports hresetn]
 
 # test and bist pins, south edge
-set test_inputs [get_ports {test_mode scan_en scan_in[*] bist_start}]
+# Chain 0 begins with the hclk flops, so scan_in[0] counts from hclk and the other scan inputs
+# from clk_core. It is kept out of the clk_core list, because an input delay given against a
+# reference pin can't be replaced.
+set chain_head [get_ports {scan_in[0]}]
+set test_inputs [get_ports {test_mode scan_en bist_start}]
+foreach port [get_ports {scan_in[*]}] {
+  if {[get_full_name $port] ne "scan_in\[0\]"} {
+    lappend test_inputs $port
+  }
+}
 set test_outputs [get_ports {scan_out[*] bist_done bist_fail}]
 set_input_delay {*}$core_outside -max $core_test_delay $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs
+set_input_delay {*}$bus_outside -max $bus_test_delay $chain_head
+set_input_delay {*}$bus_outside -min 0 $chain_head
 set_output_delay {*}$core_outside -max $core_test_delay $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs

@@ -115,11 +115,11 @@ def main():
             failures.append(f"{label}: {arc} {model_figure:.2f} ps in the model against {block_figure:.2f} ps "
                             f"in the block, off by {difference:+.2f} ps, tolerance {tolerance:.2f} ps")
         rows.append((port, arc, block_clock, block_figure, model_figure, difference, tolerance, verdict))
-        group = groups.setdefault((group_of(port), arc), [block_clock, 0, None])
-        group[1] += 1
+        group = groups.setdefault((group_of(port), arc, block_clock), [0, None])
+        group[0] += 1
         used = abs(difference) / tolerance if tolerance > 0 else float("inf")
-        if group[2] is None or used > group[2][0]:
-            group[2] = (used, port, block_figure, model_figure, difference, tolerance)
+        if group[1] is None or used > group[1][0]:
+            group[1] = (used, port, block_figure, model_figure, difference, tolerance)
 
     header = f"{'port':<18} {'arc':<19} {'clock':<9} {'block ps':>9} {'model ps':>9} {'diff ps':>8} {'tol ps':>7}  result"
     with open(arguments.table, "w") as handle:
@@ -131,7 +131,7 @@ def main():
     print(f"timing model {arguments.label}: worst port of each group, model at the top against the routed block")
     print(f"{'group':<14} {'arc':<19} {'clock':<9} {'ports':>5}  {'worst port':<18} {'block ps':>9} "
           f"{'model ps':>9} {'diff ps':>8} {'tol ps':>7}")
-    for (name, arc), (clock, count, worst) in sorted(groups.items(), key=lambda item: list(ARCS.values()).index(item[0][1])):
+    for (name, arc, clock), (count, worst) in sorted(groups.items(), key=lambda item: list(ARCS.values()).index(item[0][1])):
         share, port, block_figure, model_figure, difference, tolerance = worst
         print(f"{name:<14} {arc:<19} {clock:<9} {count:5d}  {port:<18} {block_figure:9.2f} "
               f"{model_figure:9.2f} {difference:+8.2f} {tolerance:7.2f}")
