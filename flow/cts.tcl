@@ -146,10 +146,51 @@ close $macro_report
 report_clock_tree $report_dir/5_cts_clock.rpt
 report_slack_summary $report_dir/5_cts_before_repair.rpt
 
+# reset distribution delay
+# The reset pin's paths must be as long as the clock tree (see reset_distribution), and hold repair
+# pads each register that the tree reaches early. One delay cell between each test-mode bypass and
+# the buffers of its tree pads them all at once, and leaves the logic on the bypass output, the
+# reset of the stream outputs among it, as fast as before.
+set delay_cell [$db findMaster [lindex $hold_delay_cells end]]
+set delays 0
+foreach bypass [reset_distribution rst_core_n] {
+  if {![string match *u_bypass [get_full_name $bypass]]} {
+    continue
+  }
+  set bypass_inst [$block findInst [get_full_name $bypass]]
+  set bypass_net [[$bypass_inst findITerm Y] getNet]
+  set tree_pins {}
+  foreach iterm [$bypass_net getITerms] {
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend tree_pins $iterm
+    }
+  }
+  if {[llength $tree_pins] == 0} {
+    continue
+  }
+  set delay [odb::dbInst_create $block $delay_cell reset_delay_$delays]
+  set delay_net [odb::dbNet_create $block reset_delay_net_$delays]
+  [$delay findITerm A] connect $bypass_net
+  [$delay findITerm Y] connect $delay_net
+  foreach iterm $tree_pins {
+    $iterm disconnect
+    $iterm connect $delay_net
+  }
+  $delay setLocation {*}[$bypass_inst getLocation]
+  $delay setPlacementStatus PLACED
+  incr delays
+}
+puts "reset distribution: $delays delay cells after the test-mode bypasses"
+detailed_placement
+estimate_parasitics -placement
+
 # timing repair at both corners
 repair_design
 set cells_before [llength [$block getInsts]]
+set reset_cells [reset_distribution rst_core_n]
+set_dont_touch $reset_cells
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch $reset_cells
 set cells_after_setup [llength [$block getInsts]]
 repair_hold $hold_margin
 set cells_after_hold [llength [$block getInsts]]

@@ -40,12 +40,27 @@ while {$height_step % $m4_pitch != 0} {
   incr height_step $row_height
 }
 
-set start_utilization 0.52
-set aspect_ratio 1.5
-set outline_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set width_um [expr {sqrt($outline_area / $aspect_ratio)}]
-set width [expr {round($width_um * $dbu / $site_width) * $site_width}]
-set height [expr {round($aspect_ratio * $width_um * $dbu / $height_step) * $height_step}]
+# The outline and the pins are release 1.0's, which the top is built around, read from that
+# release's pin order view. The outline came from its netlist by the rule of the plan's section
+# Outline, and the pins from the pin placer with the edges and bands of section Pins.
+set pin_rows {}
+set view [open $::env(PIN_VIEW)]
+foreach line [split [read $view] \n] {
+  if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+    continue
+  }
+  lappend pin_rows [split $line ,]
+}
+close $view
+set outline_row [lsearch -inline -index 2 $pin_rows outline]
+if {$outline_row eq ""} {
+  error "no outline in $::env(PIN_VIEW)"
+}
+set width [expr {round([lindex $outline_row 8] * $dbu)}]
+set height [expr {round([lindex $outline_row 9] * $dbu)}]
+if {$width % $site_width != 0 || $height % $height_step != 0} {
+  error "outline [lrange $outline_row 8 9] um is not whole sites wide and whole steps of $height_step high"
+}
 
 # The rows stop one row short of the north and south edges, so that the supply rails on the
 # outer row boundaries stay inside the outline.
@@ -186,32 +201,39 @@ foreach row [$block getRows] {
   }
 }
 
-# pins by edge, none on the north
-# The pixel input lies west beside the front end and the results east beside the result buffer,
-# both along the middle band. Bus, clock, reset, test and BIST pins go south.
-set band [format "%.3f-%.3f" [expr {double($south_y + $state_height) / $dbu}] [expr {double($north_y) / $dbu}]]
-proc port_names {ports} {
-  set names {}
-  foreach port $ports {
-    lappend names [get_full_name $port]
+# pins
+# Each shape runs from its edge inward, so that a size of an odd number of nanometres lands on
+# the same coordinates as in the view's layout.
+set placed_pins 0
+foreach row $pin_rows {
+  lassign $row name direction use edge order layer x y pin_width pin_height
+  if {$use ne "signal"} {
+    continue
   }
-  return [lsort -dictionary $names]
-}
-set pixel_ports [port_names [get_ports pix_*]]
-set result_ports [port_names [get_ports res_*]]
-set south_ports {}
-foreach port [port_names [concat [all_inputs] [all_outputs]]] {
-  if {![string match pix_* $port] && ![string match res_* $port]} {
-    lappend south_ports $port
+  set center_x [expr {round($x * $dbu)}]
+  set center_y [expr {round($y * $dbu)}]
+  set shape_width [expr {round($pin_width * $dbu)}]
+  set shape_height [expr {round($pin_height * $dbu)}]
+  switch $edge {
+    S {set box [list [expr {$center_x - $shape_width / 2}] 0 [expr {$center_x + $shape_width / 2}] $shape_height]}
+    W {set box [list 0 [expr {$center_y - $shape_height / 2}] $shape_width [expr {$center_y + $shape_height / 2}]]}
+    E {set box [list [expr {$width - $shape_width}] [expr {$center_y - $shape_height / 2}] $width \
+         [expr {$center_y + $shape_height / 2}]]}
+    default {error "pin $name on edge $edge"}
   }
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "$::env(PIN_VIEW) names $name, which is not a port"
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer] {*}$box
+  $pin setPlacementStatus FIRM
+  incr placed_pins
 }
-set_io_pin_constraint -pin_names [port_names [get_ports pix_tdata*]] -group -order
-set_io_pin_constraint -pin_names [port_names [get_ports res_tdata*]] -group -order
-set_io_pin_constraint -pin_names $pixel_ports -region left:$band
-set_io_pin_constraint -pin_names $result_ports -region right:$band
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-# The south pins are on M3, clear of the M5 supply straps that end on that edge.
-place_pins -hor_layers M4 -ver_layers M3 -exclude top:* -corner_avoidance 2
+set ports [llength [concat [all_inputs] [all_outputs]]]
+if {$placed_pins != $ports} {
+  error "$::env(PIN_VIEW) places $placed_pins pins of $ports ports"
+}
 
 write_db $::env(LAYOUT_DIR)/1_floorplan.odb
 write_def $::env(LAYOUT_DIR)/1_floorplan.def

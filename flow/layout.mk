@@ -12,13 +12,14 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 MIN_CLOCK_ROUTING_LAYER = M4
 PLACE_DENSITY = 0.60
+PIN_VIEW = views/fvp_pins_1.0.csv
 SCAN_CHAINS := $(shell sed -n 's/.*SCAN_CHAINS *= *\([0-9][0-9]*\).*/\1/p' rtl/fvp_pkg.sv)
 PLACE_REPORT_HOOK ?= $(wildcard tools/place_report.tcl)
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) \
   SDC_FILE=$(LAYOUT_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLOCK_ROUTING_LAYER=$(MIN_CLOCK_ROUTING_LAYER) PLACE_DENSITY=$(PLACE_DENSITY) \
-  SCAN_CHAINS=$(SCAN_CHAINS) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK)
+  SCAN_CHAINS=$(SCAN_CHAINS) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) PIN_VIEW=$(PIN_VIEW)
 LAYOUT_CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the sha256
@@ -42,7 +43,7 @@ scan: $(LAYOUT_DIR)/3_scan.odb
 place: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.png
 
 $(LAYOUT_DIR)/1_floorplan.sha256: $(LAYOUT_NETLIST) layout-force
-	@$(call layout_stamp,$@,flow/floorplan.tcl flow/libraries.tcl $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS),$(PLATFORM_DIR))
+	@$(call layout_stamp,$@,flow/floorplan.tcl flow/libraries.tcl $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS) $(PIN_VIEW),$(PLATFORM_DIR))
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
 	$(call layout_run,1_floorplan,flow/floorplan.tcl,$(LAYOUT_THREADS))
 

@@ -64,7 +64,10 @@ report_slack_summary $report_dir/6_global_route_before_repair.rpt
 # timing repair on the global routes
 repair_design
 set cells_before [llength [$block getInsts]]
+set reset_cells [reset_distribution rst_core_n]
+set_dont_touch $reset_cells
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_touch $reset_cells
 set cells_after_setup [llength [$block getInsts]]
 repair_hold $hold_margin
 set cells_after_hold [llength [$block getInsts]]

@@ -11,18 +11,51 @@ set hold_margin 5
 set setup_margin 40
 
 # hold repair
-# The kit's delay cells are barred with the other fractional sizes, but the two larger ones give
-# the delay of two or three buffers. Hold repair alone uses them, in LVT and in place of buffers,
-# which it would otherwise string in twos and threes.
-set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The kit's delay cells are barred with the other fractional sizes, but the largest gives the
+# delay of three buffers, where repair would string buffers. A first pass pads with it alone,
+# and a second pass, with buffers and every delay cell, mends what it would overshoot, such as a
+# reset path to an output whose setup leaves less than the cell's delay at SS.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 proc repair_hold {margin} {
   global hold_delay_cells
   set buffers [get_lib_cells BUFx*_ASAP7_75t_*]
   set_dont_use $buffers
+  unset_dont_use [lindex $hold_delay_cells end]
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $buffers
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $margin
   set_dont_use $hold_delay_cells
-  unset_dont_use $buffers
+}
+
+# Buffers, inverters and test-mode bypasses that carry a reset pin to the registers. The pin's
+# minimum input delay of 0 counts from the clock itself, so every reset path must be as long as
+# the clock tree, and setup repair that speeds this shared distribution for the tight bound from
+# the pin to the stream outputs shortens all of them at once.
+proc reset_distribution {port} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[$iterm isOutputSignal] || [lsearch -exact $found $name] >= 0} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [string match *u_bypass $name]} {
+        lappend found $name
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [get_cells $found]
 }
 
 # Liberty of a corner is the slow-corner list with the corner's name in the file names. The
