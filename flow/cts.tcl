@@ -151,7 +151,7 @@ report_slack_summary $report_dir/5_cts_before_repair.rpt
 # pads each register that the tree reaches early. One delay cell between each test-mode bypass and
 # the buffers of its tree pads them all at once, and leaves the logic on the bypass output, the
 # reset of the stream outputs among it, as fast as before.
-set delay_cell [$db findMaster [lindex $hold_delay_cells end]]
+set delay_cell [$db findMaster $hold_delay_cell]
 set delays 0
 foreach bypass [reset_distribution rst_core_n] {
   if {![string match *u_bypass [get_full_name $bypass]]} {

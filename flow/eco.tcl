@@ -55,6 +55,11 @@ proc net_pins {block} {
 set eco_hold_margin 4
 set failing [llength [find_timing_paths -path_delay min -group_path_count 1 -slack_max $eco_hold_margin]]
 incr failing [llength [find_timing_paths -path_delay max -group_path_count 1 -slack_max 0]]
+# A delay cell that hold repair sized in on a long wire can break the slew limit only with the
+# extracted wires, where repair on the global routes does not see it. Slew and load misses also
+# call for the repair, and a delay cell that drives one becomes a buffer.
+with_output_to_variable electrical {report_check_types -max_slew -max_capacitance -violators}
+incr failing [regexp -all {VIOLATED} $electrical]
 if {$failing > 0} {
   set pins_before [net_pins $block]
   remove_fillers
@@ -63,6 +68,15 @@ if {$failing > 0} {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  foreach line [split $electrical \n] {
+    if {[regexp {^(\S+)/Y\s.*VIOLATED} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        puts "slew: $name grows from a delay cell to a buffer"
+      }
+    }
+  }
   repair_design
   repair_timing -setup
   repair_hold $eco_hold_margin

@@ -13,19 +13,20 @@ set setup_margin 40
 # hold repair
 # The kit's delay cells are barred with the other fractional sizes, but the largest gives the
 # delay of three buffers, where repair would string buffers. A first pass pads with it alone,
-# and a second pass, with buffers and every delay cell, mends what it would overshoot, such as a
-# reset path to an output whose setup leaves less than the cell's delay at SS.
-set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# and a second pass, with buffers, mends what it would overshoot, such as a reset path to an
+# output whose setup leaves less than the cell's delay at SS. The smaller delay cells stay
+# barred, since the second pass also sizes cells down and one of them on a long wire broke the
+# slew limit.
+set hold_delay_cell HB4xp67_ASAP7_75t_L
 proc repair_hold {margin} {
-  global hold_delay_cells
+  global hold_delay_cell
   set buffers [get_lib_cells BUFx*_ASAP7_75t_*]
   set_dont_use $buffers
-  unset_dont_use [lindex $hold_delay_cells end]
+  unset_dont_use $hold_delay_cell
   repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_delay_cell
   unset_dont_use $buffers
-  unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $margin
-  set_dont_use $hold_delay_cells
 }
 
 # Buffers, inverters and test-mode bypasses that carry a reset pin to the registers. The pin's
