@@ -64,25 +64,15 @@ foreach entry [lsort -decreasing -index 0 [lsort -integer -index 1 [lsort -integ
 }
 set chains [cut_chains $ordered $::env(SCAN_CHAINS) $first_stage]
 
-# nets of the old order
+# chain heads
 # The head of each chain is the net that reaches its first scan input from scan_in through the
-# port buffers, and stays. The other scan input nets are kept by name, to find the repeaters that
-# fed nothing but scan inputs once the chains are stitched again.
+# port buffers, and stays.
 set head_nets [lrepeat $::env(SCAN_CHAINS) NULL]
-set old_nets {}
 foreach entry $flops {
   set net [[[lindex $entry 0] findITerm SI] getNet]
   lassign [signal_source $net] kind source
   if {$kind eq "port" && [regexp {^scan_in\[(\d+)\]$} [$source getName] -> chain]} {
     lset head_nets $chain $net
-  }
-  lappend old_nets [$net getName]
-}
-foreach inst [$block getInsts] {
-  if {[string match scan_lockup_* [$inst getName]]} {
-    lappend old_nets [[[$inst findITerm D] getNet] getName]
-  } elseif {[string match scan_out_gate_* [$inst getName]]} {
-    lappend old_nets [[[$inst findITerm A] getNet] getName]
   }
 }
 if {[set missing [lsearch -all -exact $head_nets NULL]] ne ""} {
@@ -96,9 +86,17 @@ if {$latches != $lockup_count} {
 }
 
 # repeaters left without a load
+# Repeaters that fed only scan inputs in the old order drive nothing now, and the lockup latch
+# takes its clock from the net of the last hclk flop, which can leave the leaf buffer that the
+# tree built for it alone driving nothing.
 set removed 0
-foreach name $old_nets {
-  while {[set net [$block findNet $name]] ne "NULL" && [llength [$net getBTerms]] == 0} {
+set found 1
+while {$found} {
+  set found 0
+  foreach net [$block getNets] {
+    if {[llength [$net getBTerms]] > 0} {
+      continue
+    }
     set driver NULL
     set loads 0
     foreach iterm [$net getITerms] {
@@ -108,17 +106,12 @@ foreach name $old_nets {
         incr loads
       }
     }
-    if {$loads > 0 || $driver eq "NULL" || ![is_repeater $driver]} {
-      break
+    if {$loads == 0 && $driver ne "NULL" && [is_repeater $driver]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
     }
-    set input [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    incr removed
-    if {$input eq "NULL"} {
-      break
-    }
-    set name [$input getName]
   }
 }
 

@@ -763,7 +763,7 @@ class Design:
         rows.append(["standard cells", sum(count.values())] + milliwatts(cells) + [percent(cells, cells)])
         macros = sum(self.table[instance][3] for instance in self.macros)
         rows.append(["macros", len(self.macros)] + milliwatts(macros) + [""])
-        return ("Leakage by threshold flavor (mW)", ["flavor", "cells", "leakage", "share of the cells"], rows)
+        return ("Leakage by threshold flavor (mW)", ["flavor", "cells", "leakage", "share of standard-cell leakage"], rows)
 
     def cell_table(self):
         count = Counter(self.classes.values())
