@@ -7,7 +7,8 @@ Each row gives a case that fails under the plan as it stood, its severity,
 the change made (or why none was made), and the bench or flow run that
 shows the case now passes. Rows DR-1 to DR-11 come from the first review
 of the architecture, rows R2-1 to R2-5 from a second reading of the plan,
-and R3-1 from writing the interface specification.
+R3-1 from writing the interface specification, and DR-12 to DR-14 from the
+plan of release 1.1.
 Severity is blocking (wrong results in normal use), serious (wrong results
 or a lost transfer in a legal corner case, or an unmet target) or minor (a
 budget or estimate wrong without a functional effect).
@@ -193,3 +194,37 @@ budget or estimate wrong without a functional effect).
        it), and bench run test=collision (the pin edge swept over every
        ``clk_core`` cycle of a START's crossing, STATUS read on every
        ``hclk`` cycle)
+   * - DR-12
+     - blocking
+     - A macro clock pin (25 fF) driven straight by the unit gate cell, which
+       the flow does not resize, gets a slow edge and about 68 ps of extra
+       delay at FF (150 ps at SS). The pin lands late, and each of the 3,280
+       macro inputs then needs that much more hold.
+     - The tree stage takes out the buffer that the tree builder puts below
+       each macro gate and grows the gate until the macro pin meets the
+       tree's 45 ps slew. The gate's clock pin is balanced early by the
+       gate's delay, so the macro pin lands within the registers' spread.
+       The enable's setup is checked at the gate's clock pin, in one cycle.
+     - run r22 (macro pin arrival and slew against the registers' spread at
+       SS and FF, hold at FF, hold buffers by what they drive)
+   * - DR-13
+     - serious
+     - Reordering chain 0 by leaf interleaves its ``hclk`` and ``clk_core``
+       flops, so it changes clock several times and can end on a
+       synchronizer's first stage, and the own scan checks, which read the
+       chain list written before the tree, fail.
+     - The reorder keeps the ``hclk`` flops first, with the one lockup latch
+       at the one change of clock, keeps first stages off the chain ends,
+       and writes the chain list again from the database after the tree, in
+       the same format, for the own checks.
+     - layout-check chain items (one change of clock, ``hclk`` first, the
+       latch at the change), scan shift and the planted scan fault, on the
+       layout of run r22; sign-off's crossings check for the chain ends
+   * - DR-14
+     - serious
+     - Spare gates with tied inputs would serve no function, against the
+       requirement that every cell serves the function.
+     - No spare cells are added. A later functional fix takes the ECO route,
+       which may add cells.
+     - sign-off's structure check of the release 1.1 netlist and the cell
+       count by class in run r22

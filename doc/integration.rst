@@ -11,11 +11,26 @@ SRAM macros, placed as that document's section Macro placement gives them.
 Its ports and registers are specified in *FVP interface*.
 
 
+Release 1.1
+===========
+
+Release 1.1 replaces release 1.0 in place. The function, the ports, the pin
+order view, the outline, the keep-out, the modes, the clocks and the port
+budgets are those of release 1.0, so the top takes the new views (GDS,
+LEF, netlist, SPEF, Liberty and SDC) and changes nothing else. Inside the
+block each macro clock pin has its own clock gate, the scan chains are
+stitched by clock leaf, and hold is padded with the kit's delay cells,
+which lowers the workload power and the cell count (section Power and IR
+drop). The SDC views time ``scan_in[0]`` against ``hclk``, the clock of the
+flop it feeds, where release 1.0 gave it a ``clk_core`` budget that
+sign-off could only bound as a crossing.
+
 Pins by edge
 ============
 
 The pins stand where the routed layout of run r18 places them, at its
-outline of 191.322 x 287.280 um. Positions are the centres of the pin
+outline of 191.322 x 287.280 um, and release 1.1 keeps them (run r22).
+Positions are the centres of the pin
 shapes from the lower-left corner. Signal pins are 0.084 x 0.024 um on M4
 on the west and east edges, 0.096 um apart or a multiple of it, and 0.018
 x 0.037 um on M3 on the south edge, 0.072 um apart or a multiple of it.
@@ -102,12 +117,16 @@ x 0.037 um on M3 on the south edge, 0.072 um apart or a multiple of it.
 The west edge carries 100 pins, the east edge 164 and the south edge 127.
 The supply pins are straps 2 um wide from y 0.261 to 287.019, each net
 every 8 um. ``make finish`` writes the pin order view ``fvp_pins.csv``
-from the routed database: one line for every signal pin and supply strap
-with its edge (N, E, S, W, or core for the straps), its order along the
-edge (south to north on the west and east edges, west to east on the
-south edge and over the core), its layer, and the centre and size of its
-shape in microns. In run r15 its 438 shapes matched those of the hand-off
-LEF pin by pin. The number of scan chains (12 now) is fixed after the
+from the routed database. After a comment line that names its script and a
+header, its first row gives the die outline (centre and size), and then
+one row for every signal pin and supply strap gives its edge (N, E, S, W,
+or core for the straps), its order along the edge (south to north on the
+west and east edges, west to east on the south edge and over the core), its
+layer, and the centre and size of its shape in microns. In run r15 its 438
+shapes matched those of the hand-off LEF pin by pin. The repository keeps
+release 1.0's view as ``views/fvp_pins_1.0.csv``, and sign-off's rebuilt
+check holds every later build to it, outline included, so the top's pins
+do not move between releases. The number of scan chains (12 now) is fixed after the
 first synthesis, and the ``scan_in`` and ``scan_out`` widths follow it.
 
 
@@ -284,9 +303,17 @@ off every check and launch at the block's pins, and in run r15 the setup
 of ``pix_tdata[1]`` then read 170 ps against the block's own -73 ps. The
 clock-to-output arcs of the views carry no on-chip variation and come 3 to
 5% under the block's own figures, so the top derates them by its own 5%.
+In the FF view the input hold arcs equal the block's own hold within 4 ps,
+but the minimum clock-to-output arcs come 8.9 to 20.6 ps (5.2 to 6.7%) over
+the block's early arrival (run r22), because a view keeps one table a pin,
+written from the late path. A top that reads hold at the block's outputs
+from the views must therefore take 21 ps off them, or derate them early by
+7%, which its own 5% does not cover.
 Because the views leave out every exception given with ``-to``, the top
-times the crossings through them as ordinary checks, such as ``scan_in[0]``
-into the first flop of chain 0, which runs on ``hclk``.
+times the crossings through them as ordinary checks. ``scan_in[0]`` feeds
+the first flop of chain 0, which runs on ``hclk``, so from release 1.1 on
+its port delay counts from ``hclk`` in every mode, and the views time it as
+an ordinary input of that clock.
 
 
 Port budgets
@@ -345,11 +372,12 @@ the top's bumps or grid must reach the block at least that densely. *FVP
 stack processor plan*, section Power grid and IR drop, gives the pad
 positions and the measured drop.
 
-On the sustained workload at the typical corner the block draws 111.3 mW
-(run r18), about 2 W/mm\ :sup:`2`. It is an estimate, because 99.4 mW of it
-is macro power from the SRAM models (their Liberty power plus the
-specification's 3.0 and 1.0 mW for each 256x256 and 128x64 macro). Its
-worst static drop is 1.96% (13.7 mV), also an estimate.
+On the sustained workload at the typical corner the block draws 62.3 mW
+(run r22), about 1.1 W/mm\ :sup:`2`, where release 1.0 drew 111.3 mW. It is
+an estimate, because 50.8 mW of it is macro power from the SRAM models
+(their Liberty power plus the specification's 3.0 and 1.0 mW for each
+256x256 and 128x64 macro). Its worst static drop is 1.25% (8.8 mV), also an
+estimate.
 
 
 Keep-out

@@ -572,20 +572,27 @@ Clock trees
 -----------
 
 Each clock has one tree from its south pin, built at the slow corner for a
-slew of at most 45 ps and a skew of at most 40 ps. The macro clock pins
-are not given a tree of their own. Each joins the nearest leaf net of the
-register tree, so a macro is clocked with the registers that drive it and
-its inputs need little hold repair. Port budgets count from the mean
+slew of at most 45 ps and a skew of at most 40 ps. Each macro clock pin
+is driven by its own clock gate (section Clock gating). The tree builder
+takes the gate's clock pin for a register pin, early by the delay below it,
+and drives the macro through one buffer of its own. The tree stage takes
+that buffer out and grows the gate until the macro pin meets the 45 ps
+slew, so the macro pin lands within the registers' arrival spread at SS and
+FF and the macro inputs, with their 50 ps hold time, need little hold
+repair. Port budgets count from the mean
 arrival of the clock at the registers, so the skew bound also bounds the
 offset of each port register.
 
 The table gives the insertion delay of each tree in the routed layout with
 extracted parasitics, over the clock pins of its registers, in the func
-mode (run r18). The bist and shift modes give the same arrivals. The macro
-clock pins are not counted, and the spread is the latest arrival less the
-earliest.
+mode (run r22, release 1.1). The bist and shift modes give the same
+arrivals. The spread is the latest arrival less the earliest, and the
+latest ``hclk`` sink is the scan lockup latch. The 24 macro clock pins,
+read by the flow on its own extraction, arrive at 242.8 to 261.7 ps at SS
+and 145.9 to 164.5 ps at FF, no later than the registers and up to 17.7 ps
+before the earliest of them (run r22).
 
-.. list-table:: Clock insertion delay (run r18)
+.. list-table:: Clock insertion delay (run r22)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -598,39 +605,39 @@ earliest.
    * - ``clk_core``
      - SS
      - 6,641
-     - 256.7 ps
-     - 242.0 to 273.4 ps
-     - 31.4 ps
+     - 273.2 ps
+     - 264.4 to 288.4 ps
+     - 24.0 ps
    * - ``clk_core``
      - TT
      - 6,641
-     - 190.4 ps
-     - 179.3 to 203.2 ps
-     - 23.9 ps
+     - 204.2 ps
+     - 194.6 to 217.8 ps
+     - 23.3 ps
    * - ``clk_core``
      - FF
      - 6,641
-     - 153.8 ps
-     - 143.2 to 164.4 ps
-     - 21.1 ps
+     - 165.7 ps
+     - 155.3 to 182.6 ps
+     - 27.3 ps
    * - ``hclk``
      - SS
      - 258
-     - 137.9 ps
-     - 133.9 to 142.6 ps
-     - 8.7 ps
+     - 157.6 ps
+     - 155.7 to 172.8 ps
+     - 17.2 ps
    * - ``hclk``
      - TT
      - 258
-     - 105.1 ps
-     - 101.5 to 108.3 ps
-     - 6.8 ps
+     - 118.6 ps
+     - 117.3 to 125.6 ps
+     - 8.4 ps
    * - ``hclk``
      - FF
      - 258
-     - 86.0 ps
-     - 82.1 to 88.9 ps
-     - 6.8 ps
+     - 95.9 ps
+     - 94.7 to 99.6 ps
+     - 4.9 ps
 
 In the same run the largest offset of a port register from the mean
 arrival is 14.7 ps on ``clk_core`` and 4.8 ps on ``hclk`` at SS in the func
@@ -644,13 +651,26 @@ Clocks are gated by unit through ``fvp_clock_gate``, which wraps the kit's
 integrated clock gate with its test enable on ``scan_en``. The sharpness
 filter, the state update pipeline, each fit lane, the result buffer, the
 BIST controller and the register file have their own gate. The port
-registers (input register, output register, AHB interface) and the macros
-stay on the ungated clock. Every gate's enable is ORed with its domain's
+registers (input register, output register, AHB interface) stay on the
+ungated clock. Every gate's enable is ORed with its domain's
 reset, so gated registers see clock edges while reset is asserted.
 Synthesis adds register-level clock gates behind the unit gates, most of
 them in the result buffer, whose 17 entries would otherwise need a
 feedback mux on every bit. The scan stage connects their test enables to
 ``scan_en``.
+
+Each macro clock pin has a gate of its own beside the macro, opened by the
+enable that reaches that pin after the BIST collar: a state macro's ``clk``
+by its ``ce_in``, a 128x64 macro's ``rclk`` by ``ren_in`` and its ``wclk``
+by ``wen_in``. Functional accesses and March C- both open it, and the macro
+sees exactly the accesses that a free-running clock would give it, so its
+read data, which it holds between reads, are unchanged. A macro clock pin
+loads its gate with 25 fF, so the layout grows the gate (section Clock
+trees). The enable's setup is checked at the gate's own clock pin, which is
+earlier than the macro pin by the gate's delay, and is timed in one cycle,
+also from a collar select register. The macros take a sixth to a half of
+the cycles (run r21), and their clock pins took 64.6 of the 79.3 mW of
+Liberty power on the free-running clock.
 
 
 Resets
@@ -772,8 +792,14 @@ Scan
 
 Every flop except the reset synchronizers' is a scan flop after the scan
 stage. There are SCAN_CHAINS = 12 chains for now (the first synthesis fixes
-the number), balanced and at most 1,000 flops each, stitched by placement.
-A chain stays in one clock domain or changes domain through a lockup latch.
+the number), balanced and at most 1,000 flops each. The scan stage
+stitches them by place, and the clock tree stage stitches them again by
+clock leaf, so that consecutive flops share a leaf driver where they can,
+in order of place within a leaf, and hold repair needs a buffer only where
+a chain changes leaf. The hclk flops come first in the chain that holds
+them, so that chain changes clock once, through its one lockup latch, and
+every scan output leaves on ``clk_core``. No chain ends on a
+synchronizer's first stage.
 At the architecture's estimate of about 9,000 flops, twelve chains hold
 about 750 flops each. The scan ports ``scan_in`` and ``scan_out`` exist in
 the RTL (outputs tied to 0) and the scan stage rewires them.
@@ -882,6 +908,12 @@ standard cells adds 1,923 um\ :sup:`2` of outline, about 3.2 um of width
 and 4.9 um of height. At the requirement's 50,000 cells with the
 estimate's mean cell of 0.153 um\ :sup:`2`, the outline would be about
 203 x 305 um.
+
+Release 1.1 keeps this outline, which the top is built around, although
+its netlist (3,999.9 um\ :sup:`2` of standard cells with the macro clock
+gates) would give 191.430 um by the rule. Its floorplan reads the outline,
+and every pin, from release 1.0's pin order view
+(``views/fvp_pins_1.0.csv``), at 52.0% utilization.
 
 Regions
 -------
@@ -1033,7 +1065,9 @@ are 0.096 um (two M4 tracks) or a multiple of it apart on the west and east
 edges, and 0.072 um (two M3 tracks) or a multiple of it on the south edge.
 ``pix_tdata`` and ``res_tdata`` are placed in bit order, bit 0 lowest, at
 the least pitch. The table gives the pins of the closing layout (run r18),
-which are those of the floorplan since run r11.
+which are those of the floorplan since run r11. From release 1.1 on the
+floorplan places every pin where release 1.0's pin order view has it, and
+the pin placer no longer runs.
 
 .. list-table:: Pins as placed (run r18)
    :header-rows: 1
@@ -1179,32 +1213,38 @@ above. The activity comes from a simulation without cell delays, so glitch
 power is not counted. Every figure but the standard cells' rests on the
 SRAM models and is an estimate.
 
-.. list-table:: Power and static drop at the typical corner (run r18)
+.. list-table:: Power and static drop at the typical corner (run r22)
    :header-rows: 1
    :widths: 55 45
 
    * - Figure
      - Value
-   * - Standard cells (clock 2.0, sequential 4.3, combinational 5.6 mW)
-     - 11.9 mW
-   * - Eight 128x64 macros (Liberty 44.2 mW, estimate 8 x 1.0 mW)
-     - 52.2 mW, estimate
-   * - Eight 256x256 macros (Liberty 23.2 mW, estimate 8 x 3.0 mW)
-     - 47.2 mW, estimate
+   * - Standard cells (clock 1.9, sequential 4.3, combinational 5.2 mW)
+     - 11.4 mW
+   * - Eight 128x64 macros (Liberty 13.8 mW, estimate 8 x 1.0 mW)
+     - 21.8 mW, estimate
+   * - Eight 256x256 macros (Liberty 5.1 mW, estimate 8 x 3.0 mW)
+     - 29.1 mW, estimate
    * - Total
-     - 111.3 mW, estimate, 2.0 W/mm\ :sup:`2` over the die
+     - 62.3 mW, estimate, 1.1 W/mm\ :sup:`2` over the die
    * - Worst drop on VDD
-     - 1.51% (10.6 mV), estimate, at (12.609, 177.66) between L2 and L3
+     - 0.98% (6.9 mV), estimate, at (12.744, 149.04)
    * - Worst drop on VSS
-     - 1.96% (13.7 mV), estimate, at L2 (6.18, 171.024)
+     - 1.25% (8.8 mV), estimate, at (12.609, 176.31)
 
-The total is about twice the architecture's estimate, mostly because the
-macros' Liberty power (67.4 mW) comes on top of the specification's 32 mW,
-and the mean current density over the die, about 2.9 A/mm\ :sup:`2`,
-exceeds the 2 A/mm\ :sup:`2` of the budget. A 128x64 macro draws 6.5 mW
-(9.3 mA) on 281 um\ :sup:`2` and a 256x256 macro 5.9 mW (8.4 mA) on 2,793
-um\ :sup:`2`, so the densest current and the worst drop of each rail lie at
-the line-buffer macros. The first grid (1.6 um straps every 25 um on M8 and
+Release 1.0, whose macros were clocked on every cycle, drew 111.3 mW with a
+worst drop of 1.96% (run r18), because the macros' clock pins took 64.6 mW
+of Liberty power (run r21).
+
+In release 1.0 the total was about twice the architecture's estimate,
+mostly because the macros' Liberty power (67.4 mW) came on top of the
+specification's 32 mW, and the mean current density over the die, about
+2.9 A/mm\ :sup:`2`, exceeded the 2 A/mm\ :sup:`2` of the budget. With each
+macro clocked only in the cycles that access it, the macros' Liberty power
+is 18.8 mW and the mean density about 1.6 A/mm\ :sup:`2`. A 128x64 macro
+draws 2.4 to 3.0 mW and a 256x256 macro 3.6 mW on ten times the area, so
+the densest current and the worst drop of each rail still lie at the
+line-buffer macros. The first grid (1.6 um straps every 25 um on M8 and
 M9, M7 every 21.6 um, one point for each bump) read 7.7% (run r09).
 
 Vt mix
@@ -1286,8 +1326,8 @@ registers lies up to about 130 um from a channel mouth (section Macro
 placement), more than the 96 um budgeted, and the worst setup slack at
 those registers is +199 ps at SS, an estimate (run r18). The macro's hold
 time of 50 ps (plus 10%) at every corner calls for hold repair on the short
-paths from the collar to the macro, which the macro clock pins on the
-register tree keep small. With a minimum input delay of 0, the hold check
+paths from the collar to the macro, which the macro clock pins within the
+registers' spread keep small. With a minimum input delay of 0, the hold check
 at an input register asks for a pin path longer than that register's offset
 from the mean arrival plus its hold time, which the tree's skew bound of 40
 ps keeps small.
@@ -1349,6 +1389,8 @@ RTL freeze
 The RTL is frozen at commit adac2e2. Its synthesis has 6,898 flops, as the
 first synthesis, and sets the built outline of section Outline. A later
 change of the RTL needs a reason from a report, a review or a failing test.
+Release 1.1 changes the macro wrappers alone (commit 8dfae5e), for the
+macro clock power that run r21 measured.
 
 
 Estimates
