@@ -577,9 +577,8 @@ is driven by its own clock gate (section Clock gating). The tree builder
 takes the gate's clock pin for a register pin, early by the delay below it,
 and drives the macro through one buffer of its own. The tree stage takes
 that buffer out and grows the gate until the macro pin meets the 45 ps
-slew, so the macro pin lands within the registers' arrival spread at SS and
-FF and the macro inputs, with their 50 ps hold time, need little hold
-repair. Port budgets count from the mean
+slew, so the macro pin lands no later than the registers at SS and FF and
+the macro inputs, with their 50 ps hold time, need little hold repair. Port budgets count from the mean
 arrival of the clock at the registers, so the skew bound also bounds the
 offset of each port register.
 
@@ -1326,8 +1325,8 @@ registers lies up to about 130 um from a channel mouth (section Macro
 placement), more than the 96 um budgeted, and the worst setup slack at
 those registers is +199 ps at SS, an estimate (run r18). The macro's hold
 time of 50 ps (plus 10%) at every corner calls for hold repair on the short
-paths from the collar to the macro, which the macro clock pins within the
-registers' spread keep small. With a minimum input delay of 0, the hold check
+paths from the collar to the macro, which the macro clock pins, no later
+than the registers, keep small. With a minimum input delay of 0, the hold check
 at an input register asks for a pin path longer than that register's offset
 from the mean arrival plus its hold time, which the tree's skew bound of 40
 ps keeps small.
