@@ -250,6 +250,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.4%
      - r23-release.rst
+   * - r24
+     - 78829e4
+     - sign-off, clean rebuild
+     - +64.5
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 54.4%
+     - r24-release-rebuild.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
