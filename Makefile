@@ -28,6 +28,11 @@ MODELS = $(sort $(wildcard tb/models/*.v tb/models/*.sv))
 CLOCK_GATE = ICGx1_ASAP7_75t_L
 CLOCKS = clk_core hclk
 FLOW_SDC = constraints/fvp_flow.sdc
+
+# clk_core period of the constraints in ps. The layout is closed at the 1.2 GHz grade's 832 ps and
+# signed off at both grades.
+CORE_PERIOD_PS ?= 832
+export CORE_PERIOD_PS
 FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/fvp_,clocks.sdc collar.sdc ports.sdc crossings.sdc)
 
 .PHONY: all ci signoff model-check bench early synth equiv equiv-place lint clean FORCE
@@ -71,7 +76,7 @@ SYNTH_COMMAND = $(call synth_run,$(SYNTH_OUT),$(TOP),$(RTL),$(FLOW_SDC),$(SYNTH_
 synth: $(SYNTH_OUT)/$(TOP).v
 
 $(SYNTH_OUT)/inputs.sha256: FORCE
-	$(call stamp,$@,$(RTL) $(FLOW_SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBERTY) $(SYNTH_LEF),$(SYNTH_VERSION) $(SYNTH_COMMAND))
+	$(call stamp,$@,$(RTL) $(FLOW_SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_LIBERTY) $(SYNTH_LEF),$(SYNTH_VERSION) $(SYNTH_COMMAND) CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 $(SYNTH_OUT)/$(TOP).v: $(SYNTH_OUT)/inputs.sha256
 	@echo "synthesis of $(TOP) into $(SYNTH_OUT)"

@@ -1,9 +1,15 @@
 # periods by mode
+# The grade sets the clk_core period in ps by the variable CORE_PERIOD_PS, which the sign-off
+# configuration of each grade gives its modes and the flow's make files export: 1000 for the
+# 1.0 GHz grade, 832 for the 1.2 GHz grade. A constraint read without it stops here.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+  error "CORE_PERIOD_PS is not set: 1000 for the 1.0 GHz grade, 832 for the 1.2 GHz grade"
+}
 if {$fvp_mode eq "shift"} {
   set core_period 10000
   set bus_period 10000
 } else {
-  set core_period 1000
+  set core_period $::env(CORE_PERIOD_PS)
   set bus_period 4000
 }
 

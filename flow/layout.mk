@@ -26,7 +26,7 @@ LAYOUT_CONSTRAINTS = $(wildcard constraints/*.sdc)
 # of the stage's inputs and settings, and is rewritten only when that sum changes.
 # $(call layout_stamp,STAMP,FILES,SETTINGS)
 layout_stamp = mkdir -p $(dir $(1)) && \
-  { sha256sum $(2) && echo "$(3) $(PNR_VERSION)"; } > $(1).new && \
+  { sha256sum $(2) && echo "$(3) $(PNR_VERSION) CORE_PERIOD_PS=$(CORE_PERIOD_PS)"; } > $(1).new && \
   if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
 
 # $(call layout_run,STAGE,SCRIPT,THREADS)
