@@ -75,7 +75,7 @@ view_run = env $(LAYOUT_ENV) $(1) -exit -no_splash -threads $(VIEW_THREADS) -log
 # clock. The sign-off reads each corner in a session of its own, and the register that its helper
 # takes as the reference for the port delays differs between corners.
 SDC_HELPER = /opt/signoff/sdc.tcl
-CROSSING_CONFIG = signoff/fvp.toml
+CROSSING_CONFIG = signoff/fvp_common.toml
 $(VIEW_WORK)/fvp_%_sdc.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
 	@$(call layout_stamp,$@,flow/sdc_view.tcl flow/sdc_check.tcl flow/view_session.tcl $(TIMING_SCRIPTS) \
 	  $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.spef $(SDC_HELPER) $(CROSSING_CONFIG),$* $(OPENROAD_VERSION))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of signoff/fvp.toml: bump pads on the block's M9 straps."""
+"""Print the [power] sources of the sign-off configurations: bump pads on the block's M9 straps."""
 import argparse
 import re
 
