@@ -260,6 +260,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.4%
      - r24-release-rebuild.rst
+   * - r25
+     - 5dd5c8c
+     - sign-off timing at 0.832 ns of r22's layout
+     - -103.5
+     - -17,830
+     - +5.8
+     - n/a
+     - n/a
+     - 54.4%
+     - r25-trial-timing.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
