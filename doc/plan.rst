@@ -540,21 +540,33 @@ Clocks
 
 .. list-table:: Clocks
    :header-rows: 1
-   :widths: 16 16 16 52
+   :widths: 16 14 14 12 44
 
    * - Clock
-     - func, bist
+     - func, bist (1.0 GHz grade)
+     - func, bist (1.2 GHz grade)
      - shift
      - Drives
    * - ``clk_core``
      - 1.0 ns
+     - 0.832 ns
      - 10 ns
      - Datapath, macros, sequencer, BIST controller, core side of the
        crossings.
    * - ``hclk``
      - 4.0 ns
+     - 4.0 ns
      - 10 ns
      - Register file and the bus side of the crossings.
+
+The block comes in two grades from one layout. The 1.0 GHz grade is the
+requirements' clock, and the 1.2 GHz grade runs ``clk_core`` at 0.832 ns
+in func and bist, so that a top can take frames 20% faster. The period is
+0.832 ns and not 0.833 ns, because the testbench's clock has a resolution
+of 1 ps. The layout is closed at 0.832 ns and signed off at both periods.
+Everything else in this section holds at both grades. The constraints take
+the ``clk_core`` period of the grade in ps from the variable
+``CORE_PERIOD_PS``.
 
 The two clocks are asynchronous. The only paths between them are the
 request and acknowledge toggles of the two handshake crossings, the data
@@ -1261,8 +1273,11 @@ Budgets
 Timing
 ------
 
-All budgets are at the slow corner for ``clk_core`` at 1.0 ns less 30 ps
-of uncertainty, so 970 ps for a register to register path. Port budgets
+All budgets are at the slow corner for ``clk_core`` at 0.832 ns less 30 ps
+of uncertainty, so 802 ps for a register to register path (970 ps at the
+1.0 GHz grade). The port budgets outside the block are the neighbours'
+wires and stay in ns at both grades, so the share inside shrinks by the
+168 ps of the shorter period. Port budgets
 count from the mean arrival of the port's clock at the block's registers,
 so the insertion delay of the tree is not part of them, but a port
 register's offset from that mean is. Figures that include a macro rest on
@@ -1280,12 +1295,12 @@ its typical-only model and are estimates.
        and pair OR 60, up to 84 um in the channel (south row) and about 96
        um to the state update register (180 um of buffered wire, 180 ps),
        final OR and setup 60.
-     - 540 of 970 ps
+     - 540 of 802 ps
    * - State write (estimate)
      - Register 50, about 96 um to the channel and up to 84 um along it
        (180), fanout of the shared write bus to the eight macros and the
        collar mux 40, macro setup 50 ps + 10% = 55.
-     - about 330 of 970 ps
+     - about 330 of 802 ps
    * - Fit lane stage
      - Two restoring quotient bits (two 11-bit subtracts and muxes) or a
        partial product and its sum.
@@ -1293,18 +1308,19 @@ its typical-only model and are estimates.
    * - ``pix_*`` inputs
      - 400 ps outside, then wire to a register beside the pin and its
        setup.
-     - 570 ps
+     - 402 ps (570 ps at 1.0 GHz)
    * - ``pix_tready``
-     - Register, reset AND, wire to the pin, then 400 ps outside.
-     - 570 ps
+     - Register, reset AND with the port's reset stage, wire to the pin,
+       then 400 ps outside.
+     - 402 ps (570 ps at 1.0 GHz)
    * - ``res_*`` outputs
-     - Register beside the pin, buffer and wire to the pin, then 550 ps
-       outside.
-     - 420 ps
+     - Output buffer register beside the pin, the 2:1 multiplexer of its
+       group, buffer and wire to the pin, then 550 ps outside.
+     - 252 ps (420 ps at 1.0 GHz)
    * - ``res_tready``
-     - 550 ps outside, then a buffer tree to the load enable of the 163
-       output register bits and their setup.
-     - 420 ps
+     - 550 ps outside, then a buffer tree to the read pointer, its copies
+       and the count registers of the output buffer, and their setup.
+     - 252 ps (420 ps at 1.0 GHz)
    * - ``ahb_*`` inputs
      - 1.8 ns outside, then address decode to the address-phase registers
        (``hclk``, 4.0 ns less 100 ps).
@@ -1314,7 +1330,7 @@ its typical-only model and are estimates.
      - 1,900 ps
    * - Test and BIST pins
      - 40% of the period outside on their clock.
-     - 570 ps at 1.0 ns, 5,900 to 5,970 ps at 10 ns
+     - 469 ps at 0.832 ns, 570 ps at 1.0 ns, 5,900 to 5,970 ps at 10 ns
    * - Credit loop
      - Reservation to result leaving, against the buffer depth.
      - T + 4 <= RESULT_DEPTH
