@@ -213,6 +213,45 @@ orders planes as SML would, to within the six-bit mantissa.
 The format holds codes up to 64 x 13 + 63 = 895. Note that SML = 1 and
 SML = 0 share code 0.
 
+Filter stages
+-------------
+
+The filter works on beat column m of frame row y, the pixels 4m to 4m+3,
+and produces the four codes of output row y - 4 (frame row y - 2) in that
+column. Its registers load only on steps, and the token register loads on
+the fourth step after the beat's own step, so F = 4. The row ends are
+repeated one step ahead of the second differences, so that the column
+select never lies in series with the arithmetic. The three rows of each
+column leave the difference stage in carry-save form (one full-adder level),
+and the carry chains that add them lie in the sum stage.
+
+.. list-table:: Filter stages, by the step that loads them
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - Step
+     - Registers
+     - Logic in front of them
+   * - 0
+     - ``window_0`` (columns m on rows y-4 to y), token tag, column 0 and
+       column 255 flags
+     - Line buffer read select
+   * - 1
+     - ``window_1``, ``left_1`` and ``right_1`` (pixels 4m-2 to 4m+5 with
+       the row ends repeated)
+     - Column 0 and column 255 selects
+   * - 2
+     - Sum and carry words of \|horizontal\| and \|vertical\| for each of
+       the six columns 4m-1 to 4m+4
+     - Second differences, their magnitudes, and a full adder over the
+       three rows
+   * - 3
+     - ``sum``, SML of the four pixels
+     - Adder tree of 12 words a pixel
+   * - 4
+     - Token register (``tok_code``)
+     - Log code
+
 
 State update
 ============

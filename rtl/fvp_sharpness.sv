@@ -41,21 +41,25 @@ module fvp_sharpness (
   logic                beat_col_first;
   logic                beat_col_last;
 
+  logic [4:0][3:0][7:0] incoming;
   logic [4:0][3:0][7:0] window_0;
   logic [4:0][3:0][7:0] window_1;
-  logic [4:0][1:0][7:0] window_2;
+  logic [4:0][1:0][7:0] left_1;
+  logic [4:0][1:0][7:0] right_1;
   logic                 valid_0;
   logic                 valid_1;
   logic [TAG_BITS-1:0]  tag_0;
   logic [TAG_BITS-1:0]  tag_1;
   logic                 col_first_0;
-  logic                 col_first_1;
   logic                 col_last_0;
-  logic                 col_last_1;
 
   logic [7:0]           pixel [5][8];
-  logic [9:0]           laplacian_next [3][6];
-  logic [9:0]           laplacian [3][6];
+  logic [8:0]           horizontal_next [3][6];
+  logic [8:0]           vertical_next [3][6];
+  logic [8:0]           horizontal_sum [6];
+  logic [8:0]           horizontal_carry [6];
+  logic [8:0]           vertical_sum [6];
+  logic [8:0]           vertical_carry [6];
   logic                 valid_2;
   logic [TAG_BITS-1:0]  tag_2;
 
@@ -89,7 +93,7 @@ module fvp_sharpness (
   assign beat_col_first = (frame_col == 8'd0);
   assign beat_col_last = (frame_col == 8'd255);
 
-  // window of beat columns m+1, m and the last two pixels of m-1
+  // valid bits
   always_ff @(posedge filter_clock) begin
     if (!rst_n || filter_clear) begin
       valid_0 <= 1'b0;
@@ -104,66 +108,84 @@ module fvp_sharpness (
     end
   end
 
-  always_ff @(posedge filter_clock) begin
+  // line buffer rows y-4 .. y-1, then the beat's own row y
+  always_comb begin
     for (int r = 0; r < 4; r++) begin
       for (int k = 0; k < 4; k++) begin
-        window_0[r][k] <= line_luma[32*r + 8*k +: 8];
+        incoming[r][k] = line_luma[32*r + 8*k +: 8];
       end
     end
     for (int k = 0; k < 4; k++) begin
-      window_0[4][k] <= beat_luma[8*k +: 8];
+      incoming[4][k] = beat_luma[8*k +: 8];
     end
+  end
+
+  // The row ends are repeated here, one step ahead of the laplacian, so that
+  // the wide column select stays out of the laplacian stage.
+  always_ff @(posedge filter_clock) begin
+    window_0 <= incoming;
     window_1 <= window_0;
     for (int r = 0; r < 5; r++) begin
-      window_2[r][0] <= window_1[r][2];
-      window_2[r][1] <= window_1[r][3];
+      left_1[r][0] <= col_first_0 ? window_0[r][0] : window_1[r][2];
+      left_1[r][1] <= col_first_0 ? window_0[r][0] : window_1[r][3];
+      right_1[r][0] <= col_last_0 ? window_0[r][3] : incoming[r][0];
+      right_1[r][1] <= col_last_0 ? window_0[r][3] : incoming[r][1];
     end
     tag_0 <= beat_tag;
     tag_1 <= tag_0;
     tag_2 <= tag_1;
     tag_3 <= tag_2;
     col_first_0 <= beat_col_first;
-    col_first_1 <= col_first_0;
     col_last_0 <= beat_col_last;
-    col_last_1 <= col_last_0;
   end
 
-  // pixels 4m-2 .. 4m+5 with the row ends repeated
+  // pixels 4m-2 .. 4m+5
   always_comb begin
     for (int r = 0; r < 5; r++) begin
-      pixel[r][0] = col_first_1 ? window_1[r][0] : window_2[r][0];
-      pixel[r][1] = col_first_1 ? window_1[r][0] : window_2[r][1];
+      pixel[r][0] = left_1[r][0];
+      pixel[r][1] = left_1[r][1];
       for (int k = 0; k < 4; k++) begin
         pixel[r][k + 2] = window_1[r][k];
       end
-      pixel[r][6] = col_last_1 ? window_1[r][3] : window_0[r][0];
-      pixel[r][7] = col_last_1 ? window_1[r][3] : window_0[r][1];
+      pixel[r][6] = right_1[r][0];
+      pixel[r][7] = right_1[r][1];
     end
   end
 
-  // modified laplacian of pixels 4m-1 .. 4m+4 on rows y-3 .. y-1
+  // second differences of pixels 4m-1 .. 4m+4 on rows y-3 .. y-1
   always_comb begin
     for (int r = 0; r < 3; r++) begin
       for (int j = 0; j < 6; j++) begin
-        laplacian_next[r][j] = modified_laplacian(pixel[r + 1][j + 1],
-                                                  pixel[r + 1][j], pixel[r + 1][j + 2],
-                                                  pixel[r][j + 1], pixel[r + 2][j + 1]);
+        horizontal_next[r][j] = difference_magnitude(pixel[r + 1][j + 1],
+                                                     pixel[r + 1][j], pixel[r + 1][j + 2]);
+        vertical_next[r][j] = difference_magnitude(pixel[r + 1][j + 1],
+                                                   pixel[r][j + 1], pixel[r + 2][j + 1]);
       end
     end
   end
 
+  // The three rows of each column are registered in carry-save form, one
+  // full-adder level, so that every carry chain of the sum falls in the next stage.
   always_ff @(posedge filter_clock) begin
-    laplacian <= laplacian_next;
+    for (int j = 0; j < 6; j++) begin
+      horizontal_sum[j] <= horizontal_next[0][j] ^ horizontal_next[1][j] ^ horizontal_next[2][j];
+      horizontal_carry[j] <= (horizontal_next[0][j] & horizontal_next[1][j])
+                             | (horizontal_next[0][j] & horizontal_next[2][j])
+                             | (horizontal_next[1][j] & horizontal_next[2][j]);
+      vertical_sum[j] <= vertical_next[0][j] ^ vertical_next[1][j] ^ vertical_next[2][j];
+      vertical_carry[j] <= (vertical_next[0][j] & vertical_next[1][j])
+                           | (vertical_next[0][j] & vertical_next[2][j])
+                           | (vertical_next[1][j] & vertical_next[2][j]);
+    end
   end
 
   // sum over the 3x3 neighbours
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       sum_next[k] = '0;
-      for (int r = 0; r < 3; r++) begin
-        for (int j = 0; j < 3; j++) begin
-          sum_next[k] = sum_next[k] + 14'(laplacian[r][k + j]);
-        end
+      for (int j = 0; j < 3; j++) begin
+        sum_next[k] = sum_next[k] + 14'(horizontal_sum[k + j]) + {4'd0, horizontal_carry[k + j], 1'b0}
+                      + 14'(vertical_sum[k + j]) + {4'd0, vertical_carry[k + j], 1'b0};
       end
     end
   end
@@ -209,20 +231,13 @@ module fvp_sharpness (
     tok_plane <= tag_3[11:4];
   end
 
-  function automatic logic [8:0] magnitude(input logic [9:0] value);
-    return value[9] ? (9'd0 - value[8:0]) : value[8:0];
-  endfunction
-
-  function automatic logic [9:0] modified_laplacian(input logic [7:0] center,
-                                                    input logic [7:0] left,
-                                                    input logic [7:0] right,
-                                                    input logic [7:0] up,
-                                                    input logic [7:0] down);
-    logic [9:0] horizontal;
-    logic [9:0] vertical;
-    horizontal = {1'b0, center, 1'b0} - {2'b00, left} - {2'b00, right};
-    vertical = {1'b0, center, 1'b0} - {2'b00, up} - {2'b00, down};
-    return {1'b0, magnitude(horizontal)} + {1'b0, magnitude(vertical)};
+  // |2 center - left - right|
+  function automatic logic [8:0] difference_magnitude(input logic [7:0] center,
+                                                      input logic [7:0] left,
+                                                      input logic [7:0] right);
+    logic [9:0] difference;
+    difference = {1'b0, center, 1'b0} - {2'b00, left} - {2'b00, right};
+    return difference[9] ? (9'd0 - difference[8:0]) : difference[8:0];
   endfunction
 
   // leading one found by a four-step normalizing shift
