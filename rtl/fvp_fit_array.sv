@@ -19,7 +19,7 @@ module fvp_fit_array
   output logic         lanes_empty
 );
 
-  localparam int LANE_LATENCY = 4;
+  localparam int LANE_LATENCY = 6;
   localparam int PASSES = (4 + LANES - 1) / LANES;
   localparam int DELAY = LANE_LATENCY + PASSES - 1;
 
@@ -55,21 +55,6 @@ module fvp_fit_array
   assign result_first = first_delay[DELAY];
   assign lanes_empty = ~|valid_delay;
 
-  // multiples of z for the lanes' radix-4 digits, taken at every edge of the gated clock: the
-  // first word after a start loads them one cycle before the lanes' second stage uses them, and
-  // z_step is held for the whole stack
-  logic [15:0] z_local;
-  logic [17:0] z_times_3;
-  logic [18:0] z_times_5;
-  logic [18:0] z_times_7;
-
-  always_ff @(posedge gclk) begin
-    z_local <= z_step;
-    z_times_3 <= {1'b0, z_step, 1'b0} + {2'b00, z_step};
-    z_times_5 <= {1'b0, z_step, 2'b00} + {3'b000, z_step};
-    z_times_7 <= {z_step, 3'b000} - {3'b000, z_step};
-  end
-
   // lane inputs and outputs
   logic [LANES-1:0]    lane_valid_in;
   logic [63:0]         lane_state_in [LANES];
@@ -84,10 +69,7 @@ module fvp_fit_array
       .valid_in(lane_valid_in[i]),
       .state_in(lane_state_in[i]),
       .planes_m1(planes_m1),
-      .z_step(z_local),
-      .z_times_3(z_times_3),
-      .z_times_5(z_times_5),
-      .z_times_7(z_times_7),
+      .z_step(z_step),
       .valid_out(lane_valid_out[i]),
       .result_out(lane_result[i])
     );
@@ -132,6 +114,9 @@ module fvp_fit_array
     assert property (@(posedge clk) disable iff (!rst_n) !(fit_valid && valid_delay[1]));
 
   end
+
+  // the lanes copy z_step at their own clock edges, which is right only while it holds
+  assert property (@(posedge clk) disable iff (!rst_n) (fit_valid || !lanes_empty) |-> $stable(z_step));
 
   // each lane's valid output matches the word flags
   for (genvar i = 0; i < LANES; i++) begin : g_check

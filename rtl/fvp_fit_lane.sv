@@ -6,14 +6,16 @@ module fvp_fit_lane (
   input  logic [63:0] state_in,
   input  logic [7:0]  planes_m1,
   input  logic [15:0] z_step,
-  input  logic [17:0] z_times_3,
-  input  logic [18:0] z_times_5,
-  input  logic [18:0] z_times_7,
   output logic        valid_out,
   output logic [39:0] result_out
 );
 
-  // one radix-4 digit times z
+  typedef struct packed {
+    logic [23:0] carry;
+    logic [23:0] sum;
+  } carry_save_t;
+
+  // one radix-4 digit of the offset times z
   function automatic logic [17:0] digit_product(input logic [1:0] digit, input logic [15:0] z, input logic [17:0] z3);
     case (digit)
       2'd0: digit_product = 18'd0;
@@ -23,18 +25,64 @@ module fvp_fit_lane (
     endcase
   endfunction
 
+  // one restoring quotient bit, returned above the new remainder
+  function automatic logic [11:0] divide_step(input logic [10:0] remainder, input logic [10:0] divisor);
+    logic [11:0] trial;
+    trial = {remainder, 1'b0} - {1'b0, divisor};
+    divide_step = trial[11] ? {1'b0, remainder[9:0], 1'b0} : {1'b1, trial[10:0]};
+  endfunction
+
+  // three terms to a sum and a carry word
+  function automatic carry_save_t compress(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    compress.sum = a ^ b ^ c;
+    compress.carry = {(a[22:0] & b[22:0]) | (a[22:0] & c[22:0]) | (b[22:0] & c[22:0]), 1'b0};
+  endfunction
+
   logic gclk;
   logic valid_1;
   logic valid_2;
   logic valid_3;
+  logic valid_4;
+  logic valid_5;
 
   // lane clock gate
   fvp_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(valid_in | valid_1 | valid_2 | valid_3 | valid_out | ~rst_n),
+    .enable(valid_in | valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | valid_out | ~rst_n),
     .test_enable(scan_en),
     .gclk(gclk)
   );
+
+  // valid chain
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+      valid_4 <= 1'b0;
+      valid_5 <= 1'b0;
+      valid_out <= 1'b0;
+    end else begin
+      valid_1 <= valid_in;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+      valid_4 <= valid_3;
+      valid_5 <= valid_4;
+      valid_out <= valid_5;
+    end
+  end
+
+  // Local copies of z and 3z, loaded at every edge of the lane clock. z_step changes only at
+  // a start, when every lane is empty, so the first word of a stack finds z_local right one
+  // cycle after it enters (stage 2) and z_times_3 right two cycles after (stage 3). Stage 2
+  // reads only z_local, and the multiples are first read in stage 4.
+  logic [15:0] z_local;
+  logic [17:0] z_times_3;
+
+  always_ff @(posedge gclk) begin
+    z_local <= z_step;
+    z_times_3 <= {1'b0, z_local, 1'b0} + {2'b00, z_local};
+  end
 
   // pixel fields
   logic [9:0]  peak;
@@ -55,206 +103,192 @@ module fvp_fit_lane (
   logic signed [11:0] curvature;
   logic               negative;
   logic        [9:0]  magnitude;
-  logic               edge_plane;
-  logic               flat;
-  logic               zero;
   logic               top_bit;
-  logic        [7:0]  confidence;
-  logic        [8:0]  coarse;
+  logic               edge_plane;
 
   assign curvature = $signed({1'b0, peak, 1'b0}) - $signed({2'b00, below}) - $signed({2'b00, above});
   assign negative = above < below;
   assign magnitude = negative ? below - above : above - below;
   assign edge_plane = (plane == 8'd0) || (plane == planes_m1);
-  assign flat = (curvature <= 12'sd0);
-  assign zero = edge_plane || flat;
 
   // the offset magnitude never exceeds the curvature, so the quotient's top bit (32) is set
   // exactly when they are equal, which for a valid state means the near neighbour equals the peak
   assign top_bit = negative ? (below == peak) : (above == peak);
 
-  assign confidence = zero ? 8'd0 : ((curvature > 12'sd255) ? 8'd255 : curvature[7:0]);
-
-  // the height (64p +- q) z is summed from the quotient digits as they appear, starting
-  // from 2p, 2p + 1 or 2p - 1 times 32z, the plane with the quotient's top bit folded in
-  always_comb begin
-    if (zero || !top_bit) begin
-      coarse = {plane, 1'b0};
-    end else if (negative) begin
-      coarse = {plane - 8'd1, 1'b1};
-    end else begin
-      coarse = {plane, 1'b1};
-    end
-  end
-
   // stage 1
-  logic [10:0] remainder_1;
-  logic [10:0] divisor_1;
-  logic        negative_1;
-  logic        active_1;
-  logic [8:0]  coarse_1;
-  logic [7:0]  confidence_1;
-  logic [15:0] color_1;
+  logic signed [11:0] curvature_1;
+  logic               negative_1;
+  logic        [9:0]  magnitude_1;
+  logic               top_bit_1;
+  logic               edge_plane_1;
+  logic        [7:0]  plane_1;
+  logic        [15:0] color_1;
 
   always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      valid_1 <= 1'b0;
-    end else begin
-      valid_1 <= valid_in;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    remainder_1 <= top_bit ? 11'd0 : {1'b0, magnitude};
-    divisor_1 <= curvature[10:0];
+    curvature_1 <= curvature;
     negative_1 <= negative;
-    active_1 <= !zero;
-    coarse_1 <= coarse;
-    confidence_1 <= confidence;
+    magnitude_1 <= magnitude;
+    top_bit_1 <= top_bit;
+    edge_plane_1 <= edge_plane;
+    plane_1 <= plane;
     color_1 <= color;
   end
 
-  // quotient bits 4 and 3, product of the coarse position
-  logic [11:0] trial_q4;
-  logic [10:0] rest_q4;
-  logic [11:0] trial_q3;
-  logic [10:0] rest_q3;
-  logic [24:0] coarse_product;
+  // Fit or not, quotient bit 4, and the plane times z in carry-save form. The height
+  // (64p +- q) z is summed from the plane term and then from the quotient digits as they
+  // appear, two bits a digit, with the top bit and bit 4 as the first digit.
+  logic        active;
+  logic [10:0] remainder_init;
+  logic        quotient_4;
+  logic [10:0] rest_4;
+  logic [23:0] plane_term [8];
+  carry_save_t plane_a;
+  carry_save_t plane_b;
+  carry_save_t plane_c;
+  carry_save_t plane_d;
+  carry_save_t plane_e;
+  carry_save_t plane_product;
 
-  assign trial_q4 = {remainder_1, 1'b0} - {1'b0, divisor_1};
-  assign rest_q4 = trial_q4[11] ? {remainder_1[9:0], 1'b0} : trial_q4[10:0];
-  assign trial_q3 = {rest_q4, 1'b0} - {1'b0, divisor_1};
-  assign rest_q3 = trial_q3[11] ? {rest_q4[9:0], 1'b0} : trial_q3[10:0];
+  assign active = !(edge_plane_1 || (curvature_1 <= 12'sd0));
+  assign remainder_init = top_bit_1 ? 11'd0 : {1'b0, magnitude_1};
+  assign {quotient_4, rest_4} = divide_step(remainder_init, curvature_1[10:0]);
 
-  assign coarse_product = {7'd0, digit_product(coarse_1[1:0], z_step, z_times_3)}
-                        + {5'd0, digit_product(coarse_1[3:2], z_step, z_times_3), 2'd0}
-                        + {3'd0, digit_product(coarse_1[5:4], z_step, z_times_3), 4'd0}
-                        + {1'd0, digit_product(coarse_1[7:6], z_step, z_times_3), 6'd0}
-                        + {1'd0, z_step & {16{coarse_1[8]}}, 8'd0};
+  for (genvar i = 0; i < 8; i++) begin : g_plane_term
+    assign plane_term[i] = {8'd0, z_local & {16{plane_1[i]}}} << i;
+  end
+
+  assign plane_a = compress(plane_term[0], plane_term[1], plane_term[2]);
+  assign plane_b = compress(plane_term[3], plane_term[4], plane_term[5]);
+  assign plane_c = compress(plane_a.sum, plane_a.carry, plane_b.sum);
+  assign plane_d = compress(plane_b.carry, plane_term[6], plane_term[7]);
+  assign plane_e = compress(plane_c.sum, plane_c.carry, plane_d.sum);
+  assign plane_product = compress(plane_e.sum, plane_e.carry, plane_d.carry);
 
   // stage 2
   logic [10:0] remainder_2;
   logic [10:0] divisor_2;
-  logic [1:0]  quotient_2;
+  logic [1:0]  high_digit_2;
   logic        negative_2;
   logic        active_2;
-  logic [24:0] product_2;
-  logic [7:0]  confidence_2;
+  logic [23:0] plane_sum_2;
+  logic [23:1] plane_carry_2;
   logic [15:0] color_2;
 
   always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      valid_2 <= 1'b0;
-    end else begin
-      valid_2 <= valid_1;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    remainder_2 <= rest_q3;
-    divisor_2 <= divisor_1;
-    quotient_2 <= {!trial_q4[11], !trial_q3[11]};
+    remainder_2 <= rest_4;
+    divisor_2 <= curvature_1[10:0];
+    high_digit_2 <= {top_bit_1, quotient_4};
     negative_2 <= negative_1;
-    active_2 <= active_1;
-    product_2 <= coarse_product;
-    confidence_2 <= confidence_1;
+    active_2 <= active;
+    plane_sum_2 <= plane_product.sum;
+    plane_carry_2 <= plane_product.carry[23:1];
     color_2 <= color_1;
   end
 
-  // quotient bits 2 and 1, add bits 4 and 3
-  logic [11:0] trial_q2;
-  logic [10:0] rest_q2;
-  logic [11:0] trial_q1;
-  logic [10:0] rest_q1;
-  logic [26:0] middle_term;
-  logic [26:0] middle_sum;
+  // quotient bit 3, plane product resolved
+  logic        quotient_3;
+  logic [10:0] rest_3;
 
-  assign trial_q2 = {remainder_2, 1'b0} - {1'b0, divisor_2};
-  assign rest_q2 = trial_q2[11] ? {remainder_2[9:0], 1'b0} : trial_q2[10:0];
-  assign trial_q1 = {rest_q2, 1'b0} - {1'b0, divisor_2};
-  assign rest_q1 = trial_q1[11] ? {rest_q2[9:0], 1'b0} : trial_q1[10:0];
-
-  assign middle_term = {9'd0, digit_product(quotient_2 & {2{active_2}}, z_step, z_times_3)};
-  assign middle_sum = negative_2 ? {product_2, 2'b00} - middle_term : {product_2, 2'b00} + middle_term;
+  assign {quotient_3, rest_3} = divide_step(remainder_2, divisor_2);
 
   // stage 3
   logic [10:0] remainder_3;
   logic [10:0] divisor_3;
-  logic [1:0]  quotient_3;
+  logic [1:0]  high_digit_3;
+  logic        quotient_3_3;
   logic        negative_3;
   logic        active_3;
-  logic [26:0] product_3;
-  logic [7:0]  confidence_3;
+  logic [23:0] product_3;
   logic [15:0] color_3;
 
   always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      valid_3 <= 1'b0;
-    end else begin
-      valid_3 <= valid_2;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    remainder_3 <= rest_q1;
+    remainder_3 <= rest_3;
     divisor_3 <= divisor_2;
-    quotient_3 <= {!trial_q2[11], !trial_q1[11]};
+    high_digit_3 <= high_digit_2;
+    quotient_3_3 <= quotient_3;
     negative_3 <= negative_2;
     active_3 <= active_2;
-    product_3 <= middle_sum;
-    confidence_3 <= confidence_2;
+    product_3 <= plane_sum_2 + {plane_carry_2, 1'b0};
     color_3 <= color_2;
   end
 
-  // quotient bit 0 selects between the sums for an even and an odd low digit
+  // quotient bit 2, add the high digit
+  logic        quotient_2;
+  logic [10:0] rest_2;
+  logic [25:0] high_term;
+  logic [25:0] high_sum;
+
+  assign {quotient_2, rest_2} = divide_step(remainder_3, divisor_3);
+  assign high_term = {8'd0, digit_product(high_digit_3 & {2{active_3}}, z_local, z_times_3)};
+  assign high_sum = negative_3 ? {product_3, 2'b00} - high_term : {product_3, 2'b00} + high_term;
+
+  // stage 4
+  logic [10:0] remainder_4;
+  logic [10:0] divisor_4;
+  logic [1:0]  middle_digit_4;
+  logic        negative_4;
+  logic        active_4;
+  logic [25:0] sum_4;
+  logic [15:0] color_4;
+
+  always_ff @(posedge gclk) begin
+    remainder_4 <= rest_2;
+    divisor_4 <= divisor_3;
+    middle_digit_4 <= {quotient_3_3, quotient_2};
+    negative_4 <= negative_3;
+    active_4 <= active_3;
+    sum_4 <= high_sum;
+    color_4 <= color_3;
+  end
+
+  // quotient bits 1 and 0, add the middle digit
+  logic        quotient_1;
+  logic [10:0] rest_1;
   logic        quotient_0;
-  logic [1:0]  late_digits;
-  logic [29:0] even_term;
-  logic [29:0] odd_term;
-  logic [29:0] even_sum;
-  logic [29:0] odd_sum;
+  logic [27:0] middle_term;
+  logic [27:0] middle_sum;
+
+  assign {quotient_1, rest_1} = divide_step(remainder_4, divisor_4);
+  assign quotient_0 = {rest_1, 1'b0} >= {1'b0, divisor_4};
+  assign middle_term = {10'd0, digit_product(middle_digit_4 & {2{active_4}}, z_local, z_times_3)};
+  assign middle_sum = negative_4 ? {sum_4, 2'b00} - middle_term : {sum_4, 2'b00} + middle_term;
+
+  // stage 5
+  logic [10:0] divisor_5;
+  logic [1:0]  low_digit_5;
+  logic        negative_5;
+  logic        active_5;
+  logic [27:0] sum_5;
+  logic [15:0] color_5;
+
+  always_ff @(posedge gclk) begin
+    divisor_5 <= divisor_4;
+    low_digit_5 <= {quotient_1, quotient_0};
+    negative_5 <= negative_4;
+    active_5 <= active_4;
+    sum_5 <= middle_sum;
+    color_5 <= color_4;
+  end
+
+  // add the low digit, confidence from the divisor, which is the curvature of a fitted pixel
+  logic [29:0] low_term;
+  logic [29:0] low_sum;
   logic [15:0] height;
   logic [13:0] unused_fraction;
+  logic [7:0]  confidence;
 
-  assign quotient_0 = ({remainder_3, 1'b0} >= {1'b0, divisor_3}) && active_3;
-  assign late_digits = quotient_3 & {2{active_3}};
+  assign low_term = {12'd0, digit_product(low_digit_5 & {2{active_5}}, z_local, z_times_3)};
+  assign low_sum = negative_5 ? {sum_5, 2'b00} - low_term : {sum_5, 2'b00} + low_term;
+  assign {height, unused_fraction} = low_sum;
+  assign confidence = !active_5 ? 8'd0 : ((divisor_5[10:8] != 3'd0) ? 8'd255 : divisor_5[7:0]);
 
-  always_comb begin
-    case (late_digits)
-      2'd0: begin
-        even_term = 30'd0;
-        odd_term = {14'd0, z_step};
-      end
-      2'd1: begin
-        even_term = {13'd0, z_step, 1'b0};
-        odd_term = {12'd0, z_times_3};
-      end
-      2'd2: begin
-        even_term = {12'd0, z_step, 2'b00};
-        odd_term = {11'd0, z_times_5};
-      end
-      default: begin
-        even_term = {11'd0, z_times_3, 1'b0};
-        odd_term = {11'd0, z_times_7};
-      end
-    endcase
-  end
-
-  assign even_sum = negative_3 ? {product_3, 3'b000} - even_term : {product_3, 3'b000} + even_term;
-  assign odd_sum = negative_3 ? {product_3, 3'b000} - odd_term : {product_3, 3'b000} + odd_term;
-  assign {height, unused_fraction} = quotient_0 ? odd_sum : even_sum;
-
-  // stage 4, lane output
+  // stage 6, lane output
   always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      valid_out <= 1'b0;
-    end else begin
-      valid_out <= valid_3;
-    end
+    result_out <= {confidence, color_5, height};
   end
 
-  always_ff @(posedge gclk) begin
-    result_out <= {confidence_3, color_3, height};
-  end
+  // the z copies are right wherever a stage reads them
+  assert property (@(posedge clk) disable iff (!rst_n) valid_1 |-> z_local == z_step);
+  assert property (@(posedge clk) disable iff (!rst_n) (valid_3 | valid_4 | valid_5) |-> z_times_3 == 18'(z_step * 3));
 
 endmodule

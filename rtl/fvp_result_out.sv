@@ -1,6 +1,6 @@
 module fvp_result_out #(
-  // 13 results in flight at one a cycle, plus the 4 that fit_room keeps free
-  parameter int DEPTH = 17
+  // 15 results in flight at one a cycle, plus the 4 that fit_room keeps free
+  parameter int DEPTH = 19
 ) (
   input  logic         clk,
   input  logic         rst_n,
