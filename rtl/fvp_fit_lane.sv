@@ -225,6 +225,7 @@ module fvp_fit_lane (
   // stage 4
   logic [10:0] remainder_4;
   logic [10:0] divisor_4;
+  logic [12:0] divisor_times_3_4;
   logic [1:0]  middle_digit_4;
   logic        negative_4;
   logic        active_4;
@@ -234,6 +235,7 @@ module fvp_fit_lane (
   always_ff @(posedge gclk) begin
     remainder_4 <= rest_2;
     divisor_4 <= divisor_3;
+    divisor_times_3_4 <= {1'b0, divisor_3, 1'b0} + {2'b00, divisor_3};
     middle_digit_4 <= {quotient_3_3, quotient_2};
     negative_4 <= negative_3;
     active_4 <= active_3;
@@ -241,15 +243,20 @@ module fvp_fit_lane (
     color_4 <= color_3;
   end
 
-  // quotient bits 1 and 0, add the middle digit
+  // Quotient bits 1 and 0, add the middle digit. Bit 0 is compared beside the step of bit 1
+  // rather than after it: without a restore, 2 (2r - d) >= d is 4r >= 3d.
   logic        quotient_1;
-  logic [10:0] rest_1;
+  logic [10:0] unused_rest;
+  logic        restored_0;
+  logic        subtracted_0;
   logic        quotient_0;
   logic [27:0] middle_term;
   logic [27:0] middle_sum;
 
-  assign {quotient_1, rest_1} = divide_step(remainder_4, divisor_4);
-  assign quotient_0 = {rest_1, 1'b0} >= {1'b0, divisor_4};
+  assign {quotient_1, unused_rest} = divide_step(remainder_4, divisor_4);
+  assign restored_0 = {remainder_4[9:0], 2'b00} >= {1'b0, divisor_4};
+  assign subtracted_0 = {remainder_4, 2'b00} >= divisor_times_3_4;
+  assign quotient_0 = quotient_1 ? subtracted_0 : restored_0;
   assign middle_term = {10'd0, digit_product(middle_digit_4 & {2{active_4}}, z_local, z_times_3)};
   assign middle_sum = negative_4 ? {sum_4, 2'b00} - middle_term : {sum_4, 2'b00} + middle_term;
 
