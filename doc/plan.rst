@@ -312,11 +312,44 @@ needs 11 bits before saturation. The product pos x Z_STEP is below
      - Height 0 for every pixel.
      - (none)
 
-The fit lane computes d64 as a restoring division of 32\|c - a\| by D, two
-quotient bits a stage, and folds the quotient's top bit (the value 32)
-into the position before the division, because it is set only when
-\|c - a\| = D. The product with Z_STEP is formed in partial products
-beside the division.
+The fit lane computes d64 as a restoring division of 32\|c - a\| by D,
+one quotient bit a stage, except that bit 0 shares the stage of bit 1.
+Bit 0 is found beside the step of bit 1 and not after it. With r the
+remainder before that step, bit 0 compares 4r with D where bit 1
+restores, and with 3 x D where it subtracts. The quotient's top bit (the value 32) needs no
+division step, because it is set only when \|c - a\| = D. The product
+pos x Z_STEP is summed beside the division: first 64p x Z_STEP, which is
+reduced to a sum and a carry word in one stage and resolved in the next,
+then one radix-4 digit of the quotient a stage, added or subtracted by the
+sign of c - a. Each lane keeps its own copies of Z_STEP and 3 x Z_STEP.
+
+.. list-table:: Fit lane stages
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - 1
+     - D, the sign and magnitude of c - a, the top quotient bit and the
+       edge plane test, from the old word register of the state update.
+   * - 2
+     - Fit or not, quotient bit 4, p x Z_STEP as a sum and a carry word.
+   * - 3
+     - Quotient bit 3, p x Z_STEP resolved.
+   * - 4
+     - Quotient bit 2, 3 x D, the digit of bits 5 and 4 added.
+   * - 5
+     - Quotient bits 1 and 0, the digit of bits 3 and 2 added.
+   * - 6
+     - The digit of bits 1 and 0 added, confidence, output register.
+
+The lane's copies of Z_STEP are loaded at each edge of the lane's gated
+clock and are not reset. Z_STEP changes only at START, when the lanes are
+empty, so the copy of Z_STEP is right from the cycle after a word enters
+the lane and the copy of 3 x Z_STEP from the cycle after that. Stage 2
+reads only the first, and the multiples are first read in stage 4.
+Assertions in the RTL check both copies wherever a stage reads them, and
+that Z_STEP holds while a word is in the lanes.
 
 
 Sequencing
@@ -441,27 +474,27 @@ the fit frame and the drain without a stall when T + 4 <= RESULT_DEPTH.
    * - Read issued in the token's cycle, old word registered for the lanes
      - 2
      - e + 7
-   * - Fit lanes (5 with 2 or 3 lanes)
-     - 4
-     - e + 11
+   * - Fit lanes (7 with 2 or 3 lanes)
+     - 6
+     - e + 13
    * - Result written into the buffer
      - 1
-     - e + 12
+     - e + 14
    * - Output register loaded
      - 1
-     - e + 13
+     - e + 15
    * - Handshake at ``res_*``, reservation released
      - 1
-     - e + 14
+     - e + 16
 
-The beat's result thus leaves 14 cycles after the beat, and its
-reservation is in the count from edge e + 1 to edge e + 14, so T = 13
-reservations are outstanding at one a cycle. T + 4 = 17 entries are
-needed, and the buffer has RESULT_DEPTH = 17 entries. The margin is
+The beat's result thus leaves 16 cycles after the beat, and its
+reservation is in the count from edge e + 1 to edge e + 16, so T = 15
+reservations are outstanding at one a cycle. T + 4 = 19 entries are
+needed, and the buffer has RESULT_DEPTH = 19 entries. The margin is
 therefore zero, and a stage added anywhere in the loop needs one more
 buffer entry.
-With two lanes a fit token comes every other cycle and the lanes take 5
-cycles, so about 7 reservations are outstanding.
+With two lanes a fit token comes every other cycle and the lanes take 7
+cycles, so about 8 reservations are outstanding.
 
 With ``res_tready`` low the count stops falling, ``fit_room`` falls and
 ``pix_tready`` stays low in the reserving rows until results leave. No
@@ -514,13 +547,13 @@ Pipeline figures
      - 8 cycles
    * - Fit lane latency
      -
-     - 4 cycles (5 with 2 or 3 lanes)
+     - 6 cycles (7 with 2 or 3 lanes)
    * - Credit loop, reservation counted to released
      - T
-     - 13 cycles
+     - 15 cycles
    * - Result buffer depth
      - RESULT_DEPTH
-     - 17 entries
+     - 19 entries
    * - Reservation threshold of ``fit_room``
      -
      - 4
@@ -1287,9 +1320,10 @@ its typical-only model and are estimates.
        collar mux 40, macro setup 50 ps + 10% = 55.
      - about 330 of 970 ps
    * - Fit lane stage
-     - Two restoring quotient bits (two 11-bit subtracts and muxes) or a
-       partial product and its sum.
-     - under 800 ps
+     - One restoring quotient bit (an 11-bit subtract and mux), four
+       levels of carry-save adders, or one radix-4 digit multiple added to
+       a sum of up to 30 bits.
+     - about 600 ps of logic
    * - ``pix_*`` inputs
      - 400 ps outside, then wire to a register beside the pin and its
        setup.
