@@ -3,18 +3,10 @@ set constraint_dir [file dirname [info script]]
 source $constraint_dir/fvp_clocks.sdc
 source $constraint_dir/fvp_collar.sdc
 
-# synthesis and layout leave test_mode, scan_en and bist-active free. With scan_en held at 1 the
-# timer would pass no clock through the clock gates, and the shift paths would get no hold repair.
+# Synthesis reads this mode alone. test_mode, scan_en and bist-active are left free, because
+# synthesis takes case analysis for constant logic and would remove the scan bypasses.
 
-# the bist controller waits 4 cycles after each change of bist-active before the first access and
-# before bist-active falls (an assertion in the RTL checks it), so the collar selects have 4 cycles.
-set_multicycle_path 4 -setup -from $bist_active_registers -to $collar_macros
-# hold stays at the launch edge for the same 4-cycle collar paths
-set_multicycle_path 3 -hold -from $bist_active_registers -to $collar_macros
-# The macro clock gates' enables are timed in one cycle, since the assertion covers only the
-# macro pins.
-
-# test_mode is static within each mode, and the sign-off modes hold it by case analysis, so the flow
+# test_mode is static within each mode, and the sign-off modes hold it by case analysis, so synthesis
 # gives its paths through the reset and read data bypasses two cycles
 set_multicycle_path 2 -setup -from [get_ports test_mode]
 # hold of the test_mode paths stays at the launch edge
