@@ -4,12 +4,11 @@ source [file join [file dirname [info script]] timing.tcl]
 # the port reference pins and the corner's delays are picked as sign-off picks them
 set corner $::env(CORNER)
 set mode $::env(MODE)
-read_corner_libraries [list $corner]
+define_mode_scenes [list $mode] [list $corner]
 read_db $::env(LAYOUT_DIR)/7_eco.odb
 read_spef $::env(LAYOUT_DIR)/7_eco.spef
 set ::clock_tree_built 1
-read_sdc constraints/fvp_$mode.sdc
-set_propagated_clock [all_clocks]
+read_mode_constraints [list $mode]
 
 report_slack_summary $::env(LAYOUT_DIR)/8_timing_${mode}_$corner.rpt
 

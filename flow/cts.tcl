@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] timing.tcl]
 
-# design at the slow and the fast corner
-read_corner_libraries {SS FF}
+# design in every mode at the slow and the fast corner
+set modes $::env(LAYOUT_MODES)
+define_mode_scenes $modes {SS FF}
 read_db $::env(LAYOUT_DIR)/4_place.odb
-read_sdc $::env(SDC_FILE)
+read_mode_constraints $modes
 source $platform_dir/setRC.tcl
 # The platform prices clock wires at 51 ohm/um. The tree is routed from M4 up and mostly on M5,
 # which has 19, so the tree is sized for M5.
@@ -63,16 +64,17 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # port budgets against the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints $modes
 estimate_parasitics -placement
 
 # macro clock pins
 # Each macro clock pin has its own clock gate. The tree builder takes the gate for a register pin,
 # early by the delay below it, and drives the macro through one buffer of its own. That buffer is
 # taken out and the gate grows until the pin meets the tree's slew, which brings the macro pin 10
-# to 20 ps earlier, into the registers' spread, since every macro input needs 50 ps of hold after
-# the macro's edge.
+# to 20 ps earlier, near the registers' mean or up to 25 ps before it. The pin is not moved later:
+# the reads that launch there have the least setup slack of the macro paths at 0.832 ns, while the
+# writes, addresses and enables captured there have more, and the 50 ps hold of every macro input
+# at FF takes few buffers (the stage's macro timing report gives all three).
 proc driver_of {iterm} {
   foreach other [[$iterm getNet] getITerms] {
     if {[$other isOutputSignal]} {
@@ -146,51 +148,10 @@ close $macro_report
 report_clock_tree $report_dir/5_cts_clock.rpt
 report_slack_summary $report_dir/5_cts_before_repair.rpt
 
-# reset distribution delay
-# The reset pin's paths must be as long as the clock tree (see reset_distribution), and hold repair
-# pads each register that the tree reaches early. One delay cell between each test-mode bypass and
-# the buffers of its tree pads them all at once, and leaves the logic on the bypass output, the
-# reset of the stream outputs among it, as fast as before.
-set delay_cell [$db findMaster $hold_delay_cell]
-set delays 0
-foreach bypass [reset_distribution rst_core_n] {
-  if {![string match *u_bypass [get_full_name $bypass]]} {
-    continue
-  }
-  set bypass_inst [$block findInst [get_full_name $bypass]]
-  set bypass_net [[$bypass_inst findITerm Y] getNet]
-  set tree_pins {}
-  foreach iterm [$bypass_net getITerms] {
-    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend tree_pins $iterm
-    }
-  }
-  if {[llength $tree_pins] == 0} {
-    continue
-  }
-  set delay [odb::dbInst_create $block $delay_cell reset_delay_$delays]
-  set delay_net [odb::dbNet_create $block reset_delay_net_$delays]
-  [$delay findITerm A] connect $bypass_net
-  [$delay findITerm Y] connect $delay_net
-  foreach iterm $tree_pins {
-    $iterm disconnect
-    $iterm connect $delay_net
-  }
-  $delay setLocation {*}[$bypass_inst getLocation]
-  $delay setPlacementStatus PLACED
-  incr delays
-}
-puts "reset distribution: $delays delay cells after the test-mode bypasses"
-detailed_placement
-estimate_parasitics -placement
-
-# timing repair at both corners
+# timing repair in every mode at both corners
 repair_design
 set cells_before [llength [$block getInsts]]
-set reset_cells [reset_distribution rst_core_n]
-set_dont_touch $reset_cells
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_touch $reset_cells
 set cells_after_setup [llength [$block getInsts]]
 repair_hold $hold_margin
 set cells_after_hold [llength [$block getInsts]]
@@ -211,5 +172,7 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   -digits 1 >> $report_dir/5_cts_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_cts_electrical.rpt
+report_bist_active $report_dir/5_cts_bist_active.rpt
+report_macro_clocks $report_dir/5_cts_macro_timing.rpt
 
 write_db $report_dir/5_cts.odb

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] timing.tcl]
 
-# routed design with its extracted wires at both corners
-read_corner_libraries {SS FF}
+# routed design with its extracted wires in every mode at both corners
+set modes $::env(LAYOUT_MODES)
+define_mode_scenes $modes {SS FF}
 read_db $::env(LAYOUT_DIR)/6_final.odb
 set ::clock_tree_built 1
 
@@ -9,11 +10,8 @@ set ::clock_tree_built 1
 # constraints pick when they are read. They are read after the extracted wires, as sign-off reads
 # them. Picked on unextracted wires, the reference read hold at FF 3.8 ps better and hid misses at
 # the ports.
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(LAYOUT_DIR)/6_final.spef
-}
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_spef $::env(LAYOUT_DIR)/6_final.spef
+read_mode_constraints $modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -140,9 +138,7 @@ if {$failing > 0} {
 set antenna_count [check_antennas -report_file $report_dir/7_eco_antennas.rpt]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $report_dir/7_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $report_dir/7_eco.spef
-}
+read_spef $report_dir/7_eco.spef
 report_layout_summary $report_dir/7_eco_summary.rpt [list $repair_line "$route_line, antenna violations $antenna_count"]
 report_clock_slew $report_dir/7_eco_clock_slew.rpt
 report_slack_summary $report_dir/7_eco_timing.rpt
@@ -152,3 +148,5 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   -digits 1 >> $report_dir/7_eco_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_eco_electrical.rpt
+report_bist_active $report_dir/7_eco_bist_active.rpt
+report_macro_clocks $report_dir/7_eco_macro_timing.rpt

@@ -47,21 +47,21 @@ unit-picture: $(FINAL_DIR)/fvp_units.png
 # clock tree and repair at both corners
 $(LAYOUT_DIR)/5_cts.sha256: $(LAYOUT_DIR)/4_place.odb layout-force
 	@$(call layout_stamp,$@,flow/cts.tcl flow/scan_reorder.tcl flow/scan_stitch.tcl $(TIMING_SCRIPTS) \
-	  $(LAYOUT_DIR)/4_place.odb $(CTS_HOOK),$(ROUTING_SETTINGS) $(SCAN_CHAINS))
+	  $(LAYOUT_DIR)/4_place.odb $(CTS_HOOK),$(ROUTING_SETTINGS) $(SCAN_CHAINS) $(LAYOUT_MODES))
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/5_cts.sha256
 	export $(FINISH_ENV) && $(call layout_run,5_cts,flow/cts.tcl,$(CTS_THREADS))
 
 # global and detailed route, fill
 $(LAYOUT_DIR)/6_final.sha256: $(LAYOUT_DIR)/5_cts.odb layout-force
 	@$(call layout_stamp,$@,flow/route.tcl $(TIMING_SCRIPTS) $(LAYOUT_DIR)/5_cts.odb $(ROUTE_HOOK) $(ROUTED_HOOK),\
-	  $(ROUTING_SETTINGS))
+	  $(ROUTING_SETTINGS) $(LAYOUT_MODES))
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha256
 	export $(FINISH_ENV) && $(call layout_run,6_final,flow/route.tcl,$(ROUTE_THREADS))
 
 # repair of the last violations on the extracted route
 $(LAYOUT_DIR)/7_eco.sha256: $(LAYOUT_DIR)/6_final.odb layout-force
 	@$(call layout_stamp,$@,flow/eco.tcl $(TIMING_SCRIPTS) $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef \
-	  $(ECO_HOOK),$(ROUTING_SETTINGS))
+	  $(ECO_HOOK),$(ROUTING_SETTINGS) $(LAYOUT_MODES))
 $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sha256
 	export $(FINISH_ENV) && $(call layout_run,7_eco,flow/eco.tcl,$(ECO_THREADS))
 

@@ -1,6 +1,6 @@
 LAYOUT_DIR ?= build/fvp/layout
 LAYOUT_NETLIST ?= build/fvp/synth/fvp.v
-LAYOUT_SDC ?= constraints/fvp_flow.sdc
+LAYOUT_SDC ?= constraints/fvp_func.sdc
 LAYOUT_THREADS ?= 4
 PLACE_THREADS ?= 8
 OPENROAD ?= openroad
@@ -15,11 +15,15 @@ PLACE_DENSITY = 0.60
 PIN_VIEW = views/fvp_pins_1.0.csv
 SCAN_CHAINS := $(shell sed -n 's/.*SCAN_CHAINS *= *\([0-9][0-9]*\).*/\1/p' rtl/fvp_pkg.sv)
 PLACE_REPORT_HOOK ?= $(wildcard tools/place_report.tcl)
+# Placement, the tree, routing and the ECO time every mode at once, each as sign-off reads it, and
+# the settle mode for the paths that leave the bist-active registers.
+LAYOUT_MODES = func bist shift settle
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) \
   SDC_FILE=$(LAYOUT_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   MIN_CLOCK_ROUTING_LAYER=$(MIN_CLOCK_ROUTING_LAYER) PLACE_DENSITY=$(PLACE_DENSITY) \
-  SCAN_CHAINS=$(SCAN_CHAINS) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) PIN_VIEW=$(PIN_VIEW)
+  SCAN_CHAINS=$(SCAN_CHAINS) PLACE_REPORT_HOOK=$(PLACE_REPORT_HOOK) PIN_VIEW=$(PIN_VIEW) \
+  LAYOUT_MODES='$(LAYOUT_MODES)'
 LAYOUT_CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # A stage runs again only when the content of its inputs changes. Each stamp holds the sha256
@@ -60,7 +64,8 @@ $(LAYOUT_DIR)/3_scan.odb: $(LAYOUT_DIR)/3_scan.sha256
 
 $(LAYOUT_DIR)/4_place.sha256: $(LAYOUT_DIR)/3_scan.odb layout-force
 	@$(call layout_stamp,$@,flow/place.tcl flow/libraries.tcl $(LAYOUT_DIR)/3_scan.odb $(LAYOUT_CONSTRAINTS) \
-	  $(PLACE_REPORT_HOOK),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) $(PLACE_DENSITY))
+	  flow/timing.tcl $(PLACE_REPORT_HOOK),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_ROUTING_LAYER) \
+	  $(PLACE_DENSITY) $(LAYOUT_MODES))
 $(LAYOUT_DIR)/4_place.odb: $(LAYOUT_DIR)/4_place.sha256
 	$(call layout_run,4_place,flow/place.tcl,$(PLACE_THREADS))
 

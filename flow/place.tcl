@@ -1,16 +1,16 @@
-source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
-foreach lib $liberty_files {
-  read_liberty $lib
-}
+# design in every mode at the slow corner
+set modes $::env(LAYOUT_MODES)
+define_mode_scenes $modes {SS}
 read_db $::env(LAYOUT_DIR)/3_scan.odb
 
 # constraints
 # Every line must find its objects, so a warning while reading stops the stage.
 utl::teeStringBegin
-read_sdc $::env(SDC_FILE)
+read_mode_constraints $modes
 if {[string match {*WARNING*} [utl::teeStringEnd]]} {
-  error "constraints: warnings while reading $::env(SDC_FILE)"
+  error "constraints: warnings while reading the constraints of $modes"
 }
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
@@ -57,30 +57,6 @@ report_design_area
 report_worst_slack -max
 report_tns -max
 
-# worst setup slack and total negative slack by capture clock
-set worst [dict create]
-set total [dict create]
-set failing [dict create]
-foreach clock [all_clocks] {
-  dict set total [get_name $clock] 0.0
-  dict set failing [get_name $clock] 0
-}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 1e6] {
-  set clock [get_property $path_end endpoint_clock]
-  if {$clock eq ""} {
-    continue
-  }
-  set clock [get_name $clock]
-  set slack [get_property $path_end slack]
-  if {![dict exists $worst $clock] || $slack < [dict get $worst $clock]} {
-    dict set worst $clock $slack
-  }
-  if {$slack < 0} {
-    dict set total $clock [expr {[dict get $total $clock] + $slack}]
-    dict incr failing $clock
-  }
-}
 set cell_area 0.0
 set flavors [dict create L 0 SL 0]
 set cells 0
@@ -98,24 +74,28 @@ set lines [list [format "utilization %.1f%% (cells, taps and macros %.0f um2 of 
   [expr {100.0 * $cell_area / $core_area}] $cell_area $core_area]]
 lappend lines [format "cells %d without taps: LVT %d, SLVT %d (%.1f%%)" $cells [dict get $flavors L] \
   [dict get $flavors SL] [expr {100.0 * [dict get $flavors SL] / $cells}]]
-foreach clock [lsort [dict keys $total]] {
-  lappend lines [format "clock %-8s setup WNS %8.1f ps  TNS %10.1f ps  failing endpoints %d" $clock \
-    [dict get $worst $clock] [dict get $total $clock] \
-    [dict get $failing $clock]]
-}
 set summary [open $report_dir/4_place_summary.rpt w]
 puts $summary [join $lines \n]
 close $summary
 puts [join $lines \n]
+report_slack_summary $report_dir/4_place_timing.rpt
 
 set paths [open $report_dir/4_place_paths.rpt w]
 close $paths
-foreach clock [lsort [dict keys $total]] {
-  report_checks -path_delay max -path_group $clock -group_path_count 10 -endpoint_path_count 1 \
-    -fields {fanout capacitance slew} -digits 1 >> $report_dir/4_place_paths.rpt
+foreach mode $modes {
+  foreach clock {clk_core hclk} {
+    report_checks -path_delay max -scenes ${mode}_SS -path_group $clock -group_path_count 10 \
+      -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 >> $report_dir/4_place_paths.rpt
+  }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_place_electrical.rpt
-check_setup -verbose > $report_dir/4_place_setup.rpt
+set setup_report [open $report_dir/4_place_setup.rpt w]
+close $setup_report
+foreach mode $modes {
+  set_mode $mode
+  check_setup -verbose >> $report_dir/4_place_setup.rpt
+}
+set_mode [lindex $modes 0]
 if {[file size $report_dir/4_place_setup.rpt] > 0} {
   error "constraints: unconstrained endpoints or other faults in 4_place_setup.rpt"
 }

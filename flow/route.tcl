@@ -1,11 +1,11 @@
 source [file join [file dirname [info script]] timing.tcl]
 
-# design at the slow and the fast corner, clocks as built
-read_corner_libraries {SS FF}
+# design in every mode at the slow and the fast corner, clocks as built
+set modes $::env(LAYOUT_MODES)
+define_mode_scenes $modes {SS FF}
 read_db $::env(LAYOUT_DIR)/5_cts.odb
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_mode_constraints $modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -64,10 +64,7 @@ report_slack_summary $report_dir/6_global_route_before_repair.rpt
 # timing repair on the global routes
 repair_design
 set cells_before [llength [$block getInsts]]
-set reset_cells [reset_distribution rst_core_n]
-set_dont_touch $reset_cells
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_touch $reset_cells
 set cells_after_setup [llength [$block getInsts]]
 repair_hold $hold_margin
 set cells_after_hold [llength [$block getInsts]]
@@ -133,9 +130,7 @@ close $drc_file
 set antenna_count [check_antennas -report_file $report_dir/6_final_antennas.rpt]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 write_spef $report_dir/6_final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $report_dir/6_final.spef
-}
+read_spef $report_dir/6_final.spef
 report_layout_summary $report_dir/6_final_summary.rpt [list $overflow_line $repair_line \
   "router violations left $drc_count, antenna violations $antenna_count"]
 report_clock_slew $report_dir/6_final_clock_slew.rpt
@@ -146,3 +141,4 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout capacitance slew} \
   -digits 1 >> $report_dir/6_final_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
+report_bist_active $report_dir/6_final_bist_active.rpt

@@ -17,6 +17,5 @@ $(LAYOUT_DIR)/8_timing_%.rpt: $(LAYOUT_DIR)/8_timing_%.sha256
 .PRECIOUS: $(LAYOUT_DIR)/8_timing_%.sha256 $(LAYOUT_DIR)/8_timing_%.rpt
 
 $(LAYOUT_DIR)/8_timing.rpt: $(TIMING_REPORTS)
-	for report in $^; do name=$$(basename $$report .rpt); \
-	  sed -n '2,$$p' $$report | sed "s/^/$${name#8_timing_} /"; done > $@
+	{ head -n 1 $<; for report in $^; do sed -n '2,$$p' $$report; done; } > $@
 	cat $@
