@@ -823,13 +823,13 @@ Modes
      - ``scan_en``
      - BIST-active register
    * - func
-     - 1.0 ns
+     - 1.0 ns or 0.832 ns
      - 4.0 ns
      - 0
      - 0
      - 0
    * - bist
-     - 1.0 ns
+     - 1.0 ns or 0.832 ns
      - 4.0 ns
      - 0
      - 0
@@ -844,11 +844,22 @@ Modes
 The BIST-active signal is the register ``bist_active`` of the BIST
 controller. The line buffer and color delay wrappers select their collars
 from a registered local copy of it, so its case analysis is set on the
-outputs of that register and of the eight copies. The
-flow's own constraints leave ``scan_en``, ``test_mode`` and
-``bist_active`` free, because a clock gate whose test enable is held at 1
-passes no clock in the timer and the shift paths would then get no hold
-repair. Only the sign-off modes hold them by case analysis.
+outputs of that register and of the eight copies.
+
+The layout times the three modes at once, each from its own constraints
+at SS and FF, so that setup is repaired on the func and bist paths as
+sign-off times them and hold on every mode, shift included. A fourth mode,
+settle, is the layout's own: ``test_mode`` and ``scan_en`` are 0 and
+``bist_active`` is free, so that the paths that leave the BIST-active
+registers are timed at speed (section BIST-active settling). Synthesis
+reads one set of constraints with all three signals free, because it
+treats case analysis as constant logic and would remove the scan bypasses.
+
+In func and bist, ``rst_core_n`` has its bound and no hold check. Its fall
+reaches ``pix_tready`` and ``res_tvalid`` asynchronously, as specified,
+and its rise reaches the registers only through the synchronizer. The
+shift mode, in which ``test_mode`` passes the pin itself to the registers,
+keeps the hold checks.
 
 BIST-active settling
 --------------------
@@ -862,9 +873,12 @@ both the functional and the March enables of every macro are 0, so no
 access can be taken. The first access reaches the macros 5 edges after the
 register rises and 4 after its local copies. The paths from the register
 and its copies through the collars to the macro pins are therefore
-multicycle paths of 4 cycles for setup (3 for hold), checked by the flow's
-timing, which has no case analysis on them. An assertion in the BIST controller checks that the register is
-stable for the 4 cycles around every access.
+multicycle paths of 4 cycles for setup (3 for hold). An assertion in the
+BIST controller checks that the register is stable for the 4 cycles around
+every access. The paths from the same registers to the enables of the
+macro clock gates have one cycle. Sign-off times all of them only in
+shift, at 10 ns, so the layout's settle mode times and repairs them at
+the clock of the grade, and the closing record gives their worst slack.
 
 
 Test
