@@ -4,6 +4,7 @@
     "rtl/fvp_pkg.sv",
     "rtl/fvp_sync.sv",
     "rtl/fvp_reset_sync.sv",
+    "rtl/fvp_port_reset.sv",
     "rtl/fvp_clock_gate.sv",
     "rtl/fvp_sram_line.sv",
     "rtl/fvp_sram_state.sv",

@@ -80,9 +80,9 @@ after the last frame.
      - March C- over all 16 macros at once.
    * - Wrappers
      - ``fvp_sram_state``, ``fvp_sram_line``, ``fvp_clock_gate``,
-       ``fvp_sync``, ``fvp_reset_sync``
+       ``fvp_sync``, ``fvp_reset_sync``, ``fvp_port_reset``
      - Macro with BIST collar and scan bypass, clock gate, synchronizer,
-       reset synchronizer.
+       reset synchronizer, reset stage of a stream port.
 
 
 Data formats
@@ -682,6 +682,18 @@ registers that are always written before they are read have no reset. Each
 reset is also synchronized into the other domain, where it clears only that
 side's crossing logic.
 
+The reset term of ``pix_tready`` and ``res_tvalid`` comes from a reset stage
+beside each port's pins (``u_pixel_in.u_port_reset`` and
+``u_result_out.u_port_reset``), and not from the synchronizer in the south
+band, 185 um away. The stage is a register that ``rst_core_n`` clears
+asynchronously and that the synchronizer output releases at the next
+``clk_core`` edge. In ``test_mode`` the pin bypasses it, as it bypasses the
+synchronizers. A port thus closes as the pin falls, and the release
+crosses the die in a full cycle. The pin's rise releases the stage's
+clear while the synchronizer output at its input is still low, so the
+stage needs no timing against the pin. Like the synchronizers, the stages
+are kept out of the scan chains.
+
 .. list-table:: Effect of each reset alone
    :header-rows: 1
    :widths: 18 41 41
@@ -721,8 +733,11 @@ other domain's copy of the pin. The deepest chain thus needs two edges of
 each clock (the first may come too soon after the fall), and the specified
 length leaves a margin of four times that on ``clk_core`` and twice on
 ``hclk``. After release, a
-domain leaves reset two edges later (the synchronizer), and the core is
-reported up on the bus once its first status has crossed.
+domain leaves reset two edges later (the synchronizer), the stream ports
+one edge after that, and the core is reported up on the bus once its
+first status has crossed. No beat can be offered or taken in that one
+cycle, because ``pix_tready`` rises only after a START and the result
+buffer is empty after reset.
 
 
 Modes
@@ -1295,7 +1310,8 @@ its typical-only model and are estimates.
        setup.
      - 570 ps
    * - ``pix_tready``
-     - Register, reset AND, wire to the pin, then 400 ps outside.
+     - Register, AND with the port's reset stage, wire to the pin, then
+       400 ps outside.
      - 570 ps
    * - ``res_*`` outputs
      - Register beside the pin, buffer and wire to the pin, then 550 ps

@@ -13,7 +13,8 @@ set chain_count $::env(SCAN_CHAINS)
 # scan flops
 # SDFH and SDFL have only QN, which inverts like the QN of DFFHQN and DFFLQN, so those
 # swap pin for pin. A flop with Q gets an inverter on D to keep its output.
-# Flops with an asynchronous set or reset are the reset synchronizers and stay as they are.
+# Flops with an asynchronous set or reset are the reset synchronizers and the stream ports' reset
+# stages, and stay as they are.
 set swapped 0
 set inverted 0
 set clock_gates 0

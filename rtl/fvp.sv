@@ -305,6 +305,8 @@ module fvp
   fvp_pixel_in u_pixel_in (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_core_n),
+    .test_mode(test_mode),
     .pix_tdata(pix_tdata),
     .pix_tvalid(pix_tvalid),
     .pix_tready(pix_tready),
@@ -472,6 +474,8 @@ module fvp
   fvp_result_out u_result_out (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .reset_pin_n(rst_core_n),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .result_valid(result_valid),
     .result_data(result_data),

@@ -1,6 +1,8 @@
 module fvp_pixel_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        reset_pin_n,
+  input  logic        test_mode,
 
   input  logic [95:0] pix_tdata,
   input  logic        pix_tvalid,
@@ -38,6 +40,17 @@ module fvp_pixel_in (
     beat_user <= pix_tuser;
   end
 
-  assign pix_tready = ready & rst_n;
+  // reset term from a stage beside the pins
+  logic port_rst_n;
+
+  fvp_port_reset u_port_reset (
+    .clk(clk),
+    .rst_in_n(reset_pin_n),
+    .release_n(rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(port_rst_n)
+  );
+
+  assign pix_tready = ready & port_rst_n;
 
 endmodule

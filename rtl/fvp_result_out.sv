@@ -4,6 +4,8 @@ module fvp_result_out #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         reset_pin_n,
+  input  logic         test_mode,
   input  logic         scan_en,
   input  logic         result_valid,
   input  logic [159:0] result_data,
@@ -118,7 +120,18 @@ module fvp_result_out #(
     end
   end
 
-  assign res_tvalid = output_valid && rst_n;
+  // reset term from a stage beside the pins
+  logic port_rst_n;
+
+  fvp_port_reset u_port_reset (
+    .clk(clk),
+    .rst_in_n(reset_pin_n),
+    .release_n(rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(port_rst_n)
+  );
+
+  assign res_tvalid = output_valid && port_rst_n;
   assign result_empty = (stored == '0) && !output_valid;
 
   // credit of reserved results not yet accepted at the port, with both next values ready

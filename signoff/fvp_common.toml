@@ -46,7 +46,7 @@ reason = "handshake data held stable while the request is open, taken on the ena
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-reason = "core reset pin into the reset synchronizers of clk_core and hclk"
+reason = "core reset pin into the reset synchronizers of clk_core and hclk, and into the reset stages of the two stream ports, which the clk_core synchronizer releases"
 
 [[crossing]]
 scheme = "other"

@@ -1,6 +1,7 @@
 rtl/fvp_pkg.sv
 rtl/fvp_sync.sv
 rtl/fvp_reset_sync.sv
+rtl/fvp_port_reset.sv
 rtl/fvp_clock_gate.sv
 rtl/fvp_cdc_handshake.sv
 rtl/fvp_ahb_regs.sv
