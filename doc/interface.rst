@@ -255,8 +255,8 @@ stream and bus ports included, is held to 40% of its clock's period.
      - ``clk_core``
      - 550 ps
      - 550 ps
-     - Outputs straight from registers, ``res_tready`` straight to the
-       output register's load enable.
+     - Outputs from two registers through a 2:1 multiplexer whose select
+       is a register, ``res_tready`` to the pointer and count registers.
    * - ``ahb_*``
      - ``hclk``
      - 1.8 ns

@@ -67,7 +67,7 @@ after the last frame.
        each.
    * - Result output
      - ``fvp_result_out``
-     - Result buffer, credit count and the 160-bit output register.
+     - Result buffer, credit count and the two-entry output buffer.
    * - Registers
      - ``fvp_ahb_regs``
      - AHB-Lite subordinate and register file on ``hclk``.
@@ -447,7 +447,7 @@ the fit frame and the drain without a stall when T + 4 <= RESULT_DEPTH.
    * - Result written into the buffer
      - 1
      - e + 12
-   * - Output register loaded
+   * - Entry of the two-entry output buffer loaded
      - 1
      - e + 13
    * - Handshake at ``res_*``, reservation released
@@ -460,6 +460,11 @@ reservations are outstanding at one a cycle. T + 4 = 17 entries are
 needed, and the buffer has RESULT_DEPTH = 17 entries. The margin is
 therefore zero, and a stage added anywhere in the loop needs one more
 buffer entry.
+The two-entry output buffer adds no cycle to the loop. Its entries are
+loaded from registered state alone, and an entry freed at an edge is
+loaded again at the next edge while the other entry is on the port, so a
+result passes from the result buffer to the port in one cycle, as it did
+through a single output register.
 With two lanes a fit token comes every other cycle and the lanes take 5
 cycles, so about 7 reservations are outstanding.
 
@@ -1314,12 +1319,12 @@ its typical-only model and are estimates.
        400 ps outside.
      - 570 ps
    * - ``res_*`` outputs
-     - Register beside the pin, buffer and wire to the pin, then 550 ps
-       outside.
+     - Output buffer entry, 2:1 multiplexer on its group's pointer copy,
+       buffer and wire to the pin, then 550 ps outside.
      - 420 ps
    * - ``res_tready``
-     - 550 ps outside, then a buffer tree to the load enable of the 163
-       output register bits and their setup.
+     - 550 ps outside, then a buffer tree to the 31 pointer, count and
+       credit registers of the output buffer and their setup.
      - 420 ps
    * - ``ahb_*`` inputs
      - 1.8 ns outside, then address decode to the address-phase registers

@@ -25,12 +25,12 @@ module fvp_result_out #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic gclk;
-  logic popped;
+  logic taken;
 
   // pointer and count clock gate
   fvp_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(result_valid | popped | ~rst_n),
+    .enable(result_valid | taken | ~rst_n),
     .test_enable(scan_en),
     .gclk(gclk)
   );
@@ -39,7 +39,6 @@ module fvp_result_out #(
   logic [161:0]          entry [DEPTH];
   logic [DEPTH-1:0]      write_pointer;
   logic [DEPTH-1:0]      read_pointer;
-  logic [DEPTH-1:0]      head_pointer;
   logic [COUNT_BITS-1:0] stored;
 
   // each entry on its own gate, loaded only when written
@@ -61,10 +60,6 @@ module fvp_result_out #(
     assign entry[i] = entry_data;
   end
 
-  // the entry copied to the output register at the last edge is popped only now, from the
-  // registered handshake, so the head skips it for the next copy
-  assign head_pointer = popped ? {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]} : read_pointer;
-
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       write_pointer <= DEPTH'(1);
@@ -74,8 +69,10 @@ module fvp_result_out #(
       if (result_valid) begin
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
-      read_pointer <= head_pointer;
-      stored <= stored + COUNT_BITS'(result_valid) - COUNT_BITS'(popped);
+      if (taken) begin
+        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+      end
+      stored <= stored + COUNT_BITS'(result_valid) - COUNT_BITS'(taken);
     end
   end
 
@@ -86,39 +83,95 @@ module fvp_result_out #(
   always_comb begin
     head = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head = head | (entry[i] & {162{head_pointer[i]}});
+      head = head | (entry[i] & {162{read_pointer[i]}});
     end
   end
 
-  assign head_valid = popped ? (stored > COUNT_BITS'(1)) : (stored != '0);
+  assign head_valid = (stored != '0);
 
-  // output register, loaded straight from res_tready
-  logic load;
-  logic output_valid;
+  // Two-entry output buffer. Its entries are loaded from registered state alone, so res_tready
+  // reaches only the read pointer, its copies and the count flags. An entry freed at an edge is
+  // refilled at the next one while the other entry is on the port, which keeps one beat a cycle.
+  logic       read_slot;
+  logic       write_slot;
+  logic       output_valid;
+  logic       output_full;
+  logic [1:0] slot_load;
 
-  assign load = res_tready || !output_valid;
+  assign taken = head_valid && !output_full;
+  assign write_slot = read_slot ^ output_valid;
+  assign slot_load = {taken && write_slot, taken && !write_slot};
+
+  logic [161:0] slot [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic         slot_clock;
+    logic [159:0] slot_data;
+    logic [1:0]   slot_flags;
+
+    fvp_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(slot_load[s] | ~rst_n),
+      .test_enable(scan_en),
+      .gclk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_data <= head[159:0];
+    end
+
+    // last and user reach the port, so they leave reset known
+    always_ff @(posedge slot_clock) begin
+      if (!rst_n) begin
+        slot_flags <= '0;
+      end else begin
+        slot_flags <= head[161:160];
+      end
+    end
+
+    assign slot[s] = {slot_flags, slot_data};
+  end
+
+  // Port side. Every next value is formed for a beat taken and for a beat held, and res_tready
+  // only selects between them.
+  localparam int GROUPS = 11;
+
+  logic [GROUPS-1:0] select_0;
+  logic [GROUPS-1:0] select_1;
+  logic              valid_held;
+  logic              full_held;
+
+  assign valid_held = output_valid || taken;
+  assign full_held = output_full || (output_valid && taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_slot <= 1'b0;
+      select_0 <= '1;
+      select_1 <= '0;
       output_valid <= 1'b0;
-      res_tlast <= 1'b0;
-      res_tuser <= 1'b0;
-      popped <= 1'b0;
+      output_full <= 1'b0;
+    end else if (res_tready) begin
+      read_slot <= read_slot ^ output_valid;
+      select_0 <= select_0 ^ {GROUPS{output_valid}};
+      select_1 <= select_1 ^ {GROUPS{output_valid}};
+      output_valid <= output_full || taken;
+      output_full <= 1'b0;
     end else begin
-      if (load) begin
-        output_valid <= head_valid;
-        res_tlast <= head[160];
-        res_tuser <= head[161];
-      end
-      popped <= load && head_valid;
+      output_valid <= valid_held;
+      output_full <= full_held;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      res_tdata <= head[159:0];
-    end
+  // Each group of 16 bits, and last with user, has its own copy of the read pointer, held one-hot
+  // in two registers, so that the multiplexer takes both selects straight from flops.
+  for (genvar g = 0; g < GROUPS - 1; g++) begin : g_group
+    assign res_tdata[16*g +: 16] = (slot[0][16*g +: 16] & {16{select_0[g]}})
+                                 | (slot[1][16*g +: 16] & {16{select_1[g]}});
   end
+
+  assign res_tlast = (slot[0][160] & select_0[GROUPS-1]) | (slot[1][160] & select_1[GROUPS-1]);
+  assign res_tuser = (slot[0][161] & select_0[GROUPS-1]) | (slot[1][161] & select_1[GROUPS-1]);
 
   // reset term from a stage beside the pins
   logic port_rst_n;
@@ -157,7 +210,7 @@ module fvp_result_out #(
   end
 
   // buffer and credit bounds
-  assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && stored == COUNT_BITS'(DEPTH) && !popped));
+  assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && stored == COUNT_BITS'(DEPTH) && !taken));
   assert property (@(posedge clk) disable iff (!rst_n || credit_clear) !(res_tready && output_valid && credit_kept == '0));
   assert property (@(posedge clk) disable iff (!rst_n || credit_clear) credit_kept <= COUNT_BITS'(DEPTH));
 
