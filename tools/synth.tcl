@@ -24,7 +24,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 # port registers stay on the ungated clock, so that their clock arrives with the tree's mean
-set_clock_gating -auto -cells ICGx1_ASAP7_75t_L -except {u_pixel_in.* u_result_out.res_t* u_ahb_regs.*}
+set_clock_gating -auto -cells ICGx1_ASAP7_75t_L -except {u_pixel_in.* u_result_out.select_* u_result_out.output_* u_result_out.read_slot u_ahb_regs.*}
 
 # design
 read_slang -top $top {*}$::env(RTL_FILES)
