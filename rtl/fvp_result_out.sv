@@ -187,31 +187,37 @@ module fvp_result_out #(
   assign res_tvalid = output_valid && port_rst_n;
   assign result_empty = (stored == '0) && !output_valid;
 
-  // credit of reserved results not yet accepted at the port, with both next values ready
-  // before res_tready arrives to select one
+  // Credit of reserved results not yet accepted at the port. fit_reserve comes late from the
+  // command crossing and res_tready from the port, so all four next values are formed from the
+  // registers and the two only select one.
   logic [COUNT_BITS-1:0] credit;
-  logic [COUNT_BITS-1:0] credit_kept;
   logic [COUNT_BITS-1:0] credit_sent;
+  logic [COUNT_BITS-1:0] credit_next [4];
+  logic [3:0]            room_next;
 
-  assign credit_kept = credit + COUNT_BITS'(fit_reserve);
-  assign credit_sent = credit_kept - COUNT_BITS'(output_valid);
+  assign credit_sent = credit - COUNT_BITS'(output_valid);
+  assign credit_next[0] = credit;
+  assign credit_next[1] = credit + COUNT_BITS'(1);
+  assign credit_next[2] = credit_sent;
+  assign credit_next[3] = credit_sent + COUNT_BITS'(1);
+
+  for (genvar c = 0; c < 4; c++) begin : g_room
+    assign room_next[c] = (credit_next[c] <= COUNT_BITS'(DEPTH - 4));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || credit_clear) begin
       credit <= '0;
       fit_room <= 1'b1;
-    end else if (res_tready) begin
-      credit <= credit_sent;
-      fit_room <= (credit_sent <= COUNT_BITS'(DEPTH - 4));
     end else begin
-      credit <= credit_kept;
-      fit_room <= (credit_kept <= COUNT_BITS'(DEPTH - 4));
+      credit <= credit_next[{res_tready, fit_reserve}];
+      fit_room <= room_next[{res_tready, fit_reserve}];
     end
   end
 
   // buffer and credit bounds
   assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && stored == COUNT_BITS'(DEPTH) && !taken));
-  assert property (@(posedge clk) disable iff (!rst_n || credit_clear) !(res_tready && output_valid && credit_kept == '0));
-  assert property (@(posedge clk) disable iff (!rst_n || credit_clear) credit_kept <= COUNT_BITS'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || credit_clear) !(res_tready && output_valid && credit == '0 && !fit_reserve));
+  assert property (@(posedge clk) disable iff (!rst_n || credit_clear) credit_next[{1'b0, fit_reserve}] <= COUNT_BITS'(DEPTH));
 
 endmodule
