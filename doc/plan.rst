@@ -67,7 +67,7 @@ after the last frame.
        each.
    * - Result output
      - ``fvp_result_out``
-     - Result buffer, credit count and the 160-bit output register.
+     - Result buffer, credit count and the two-entry output buffer.
    * - Registers
      - ``fvp_ahb_regs``
      - AHB-Lite subordinate and register file on ``hclk``.
@@ -80,9 +80,9 @@ after the last frame.
      - March C- over all 16 macros at once.
    * - Wrappers
      - ``fvp_sram_state``, ``fvp_sram_line``, ``fvp_clock_gate``,
-       ``fvp_sync``, ``fvp_reset_sync``
+       ``fvp_sync``, ``fvp_reset_sync``, ``fvp_port_reset``
      - Macro with BIST collar and scan bypass, clock gate, synchronizer,
-       reset synchronizer.
+       reset synchronizer, reset stage of a stream port.
 
 
 Data formats
@@ -519,7 +519,7 @@ the fit frame and the drain without a stall when T + 4 <= RESULT_DEPTH.
    * - Result written into the buffer
      - 1
      - e + 14
-   * - Output register loaded
+   * - Entry of the two-entry output buffer loaded
      - 1
      - e + 15
    * - Handshake at ``res_*``, reservation released
@@ -532,6 +532,11 @@ reservations are outstanding at one a cycle. T + 4 = 19 entries are
 needed, and the buffer has RESULT_DEPTH = 19 entries. The margin is
 therefore zero, and a stage added anywhere in the loop needs one more
 buffer entry.
+The two-entry output buffer adds no cycle to the loop. Its entries are
+loaded from registered state alone, and an entry freed at an edge is
+loaded again at the next edge while the other entry is on the port, so a
+result passes from the result buffer to the port in one cycle, as it did
+through a single output register.
 With two lanes a fit token comes every other cycle and the lanes take 7
 cycles, so about 8 reservations are outstanding.
 
@@ -766,6 +771,18 @@ registers that are always written before they are read have no reset. Each
 reset is also synchronized into the other domain, where it clears only that
 side's crossing logic.
 
+The reset term of ``pix_tready`` and ``res_tvalid`` comes from a reset stage
+beside each port's pins (``u_pixel_in.u_port_reset`` and
+``u_result_out.u_port_reset``), and not from the synchronizer in the south
+band, 185 um away. The stage is a register that ``rst_core_n`` clears
+asynchronously and that the synchronizer output releases at the next
+``clk_core`` edge. In ``test_mode`` the pin bypasses it, as it bypasses the
+synchronizers. A port thus closes as the pin falls, and the release
+crosses the die in a full cycle. The pin's rise releases the stage's
+clear while the synchronizer output at its input is still low, so the
+stage needs no timing against the pin. Like the synchronizers, the stages
+are kept out of the scan chains.
+
 .. list-table:: Effect of each reset alone
    :header-rows: 1
    :widths: 18 41 41
@@ -805,8 +822,11 @@ other domain's copy of the pin. The deepest chain thus needs two edges of
 each clock (the first may come too soon after the fall), and the specified
 length leaves a margin of four times that on ``clk_core`` and twice on
 ``hclk``. After release, a
-domain leaves reset two edges later (the synchronizer), and the core is
-reported up on the bus once its first status has crossed.
+domain leaves reset two edges later (the synchronizer), the stream ports
+one edge after that, and the core is reported up on the bus once its
+first status has crossed. No beat can be offered or taken in that one
+cycle, because ``pix_tready`` rises only after a START and the result
+buffer is empty after reset.
 
 
 Modes
@@ -1397,6 +1417,7 @@ its typical-only model and are estimates.
        setup.
      - 402 ps (570 ps at 1.0 GHz)
    * - ``pix_tready``
+<<<<<<< HEAD
      - Register, reset AND with the port's reset stage, wire to the pin,
        then 400 ps outside.
      - 402 ps (570 ps at 1.0 GHz)
@@ -1408,6 +1429,19 @@ its typical-only model and are estimates.
      - 550 ps outside, then a buffer tree to the read pointer, its copies
        and the count registers of the output buffer, and their setup.
      - 252 ps (420 ps at 1.0 GHz)
+=======
+     - Register, AND with the port's reset stage, wire to the pin, then
+       400 ps outside.
+     - 570 ps
+   * - ``res_*`` outputs
+     - Output buffer entry, 2:1 multiplexer on its group's pointer copy,
+       buffer and wire to the pin, then 550 ps outside.
+     - 420 ps
+   * - ``res_tready``
+     - 550 ps outside, then a buffer tree to the 31 pointer, count and
+       credit registers of the output buffer and their setup.
+     - 420 ps
+>>>>>>> h-east
    * - ``ahb_*`` inputs
      - 1.8 ns outside, then address decode to the address-phase registers
        (``hclk``, 4.0 ns less 100 ps).
