@@ -1417,31 +1417,17 @@ its typical-only model and are estimates.
        setup.
      - 402 ps (570 ps at 1.0 GHz)
    * - ``pix_tready``
-<<<<<<< HEAD
-     - Register, reset AND with the port's reset stage, wire to the pin,
-       then 400 ps outside.
-     - 402 ps (570 ps at 1.0 GHz)
-   * - ``res_*`` outputs
-     - Output buffer register beside the pin, the 2:1 multiplexer of its
-       group, buffer and wire to the pin, then 550 ps outside.
-     - 252 ps (420 ps at 1.0 GHz)
-   * - ``res_tready``
-     - 550 ps outside, then a buffer tree to the read pointer, its copies
-       and the count registers of the output buffer, and their setup.
-     - 252 ps (420 ps at 1.0 GHz)
-=======
      - Register, AND with the port's reset stage, wire to the pin, then
        400 ps outside.
-     - 570 ps
+     - 402 ps (570 ps at 1.0 GHz)
    * - ``res_*`` outputs
      - Output buffer entry, 2:1 multiplexer on its group's pointer copy,
        buffer and wire to the pin, then 550 ps outside.
-     - 420 ps
+     - 252 ps (420 ps at 1.0 GHz)
    * - ``res_tready``
      - 550 ps outside, then a buffer tree to the 31 pointer, count and
        credit registers of the output buffer and their setup.
-     - 420 ps
->>>>>>> h-east
+     - 252 ps (420 ps at 1.0 GHz)
    * - ``ahb_*`` inputs
      - 1.8 ns outside, then address decode to the address-phase registers
        (``hclk``, 4.0 ns less 100 ps).
