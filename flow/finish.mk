@@ -10,8 +10,19 @@ ECO_THREADS = 8
 VIEW_THREADS = 4
 SPEF_CORNERS = SS TT FF
 SDC_MODES = func bist shift
-SDC_VIEWS = $(foreach mode,$(SDC_MODES),$(foreach corner,$(SPEF_CORNERS),$(mode)_$(corner)))
 MODEL_VIEWS = func_SS func_TT func_FF shift_SS
+
+# grades of the hand-off: the clk_core period of each in ps, and the name that its SDC views start
+# with. The timing views serve both grades, since no arc depends on the period, and are written
+# from the views of the first.
+GRADES = 1g0 1g2
+GRADE_PERIOD_1g0 = 1000
+GRADE_PERIOD_1g2 = 832
+GRADE_NAME_1g0 = fvp
+GRADE_NAME_1g2 = fvp_1g2
+MODEL_GRADE = 1g0
+SDC_VIEWS = $(foreach grade,$(GRADES),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SPEF_CORNERS),\
+  $(GRADE_NAME_$(grade))_$(mode)_$(corner))))
 CTS_HOOK ?= $(wildcard tools/cts_hook.tcl)
 ROUTE_HOOK ?= $(wildcard tools/route_hook.tcl)
 ROUTED_HOOK ?= $(wildcard tools/routed_hook.tcl)
@@ -40,7 +51,7 @@ finish: gds views picture
 gds: $(FINAL_DIR)/fvp.gds
 views: $(foreach view,$(MODEL_VIEWS),$(FINAL_DIR)/fvp_$(view).lib) $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v \
   $(foreach corner,$(SPEF_CORNERS),$(FINAL_DIR)/fvp_$(corner).spef) \
-  $(foreach view,$(SDC_VIEWS),$(FINAL_DIR)/fvp_$(view).sdc) $(FINAL_DIR)/fvp_pins.csv
+  $(foreach view,$(SDC_VIEWS),$(FINAL_DIR)/$(view).sdc) $(FINAL_DIR)/fvp_pins.csv
 picture: $(FINAL_DIR)/fvp.png
 unit-picture: $(FINAL_DIR)/fvp_units.png
 
@@ -70,29 +81,40 @@ $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sha256
 view_run = env $(LAYOUT_ENV) $(1) -exit -no_splash -threads $(VIEW_THREADS) -log $(3) $(2) > /dev/null \
   || { tail -n 20 $(3); exit 1; }
 
-# constraints by mode and corner, each read once with the sign-off's helper on the routed layout
-# and written flat with its port delays resolved, then read alone and held to the same slack by
-# clock. The sign-off reads each corner in a session of its own, and the register that its helper
-# takes as the reference for the port delays differs between corners.
+# constraints by grade, mode and corner, each read once with the sign-off's helper on the routed
+# layout and written flat with its port delays resolved, then read alone and held to the same
+# slack by clock. The sign-off reads each corner in a session of its own, and the register that
+# its helper takes as the reference for the port delays differs between corners. Each grade's
+# targets get its period, in their commands and their stamps, and pass it on to nothing that they
+# depend on.
 SDC_HELPER = /opt/signoff/sdc.tcl
 CROSSING_CONFIG = signoff/fvp_common.toml
-$(VIEW_WORK)/fvp_%_sdc.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
-	@$(call layout_stamp,$@,flow/sdc_view.tcl flow/sdc_check.tcl flow/view_session.tcl $(TIMING_SCRIPTS) \
-	  $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.spef $(SDC_HELPER) $(CROSSING_CONFIG),$* $(OPENROAD_VERSION))
-$(FINAL_DIR)/fvp_%.sdc: $(VIEW_WORK)/fvp_%_sdc.sha256
-	@view=$* && export MODE=$${view%_*} CORNER=$${view#*_} VIEW_SPEF=$(LAYOUT_DIR)/7_eco.spef VIEW_WORK=$(VIEW_WORK) \
-	  MODE_SDC=constraints/fvp_$${view%_*}.sdc VIEW_SDC=$(VIEW_WORK)/fvp_$*.sdc \
-	  VIEW_SLACK=$(VIEW_WORK)/fvp_$*_sdc_slack.rpt CROSSING_CONFIG=$(CROSSING_CONFIG) && \
-	$(call view_run,$(OPENROAD),flow/sdc_view.tcl,$(VIEW_WORK)/sdc_view_$*.log) && \
-	env $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) -log $(VIEW_WORK)/sdc_check_$*.log \
+
+# $(call sdc_view,NAME,MODE,CORNER,PERIOD)
+define sdc_view
+$(VIEW_WORK)/$(1)_sdc.sha256 $(FINAL_DIR)/$(1).sdc: private CORE_PERIOD_PS = $(4)
+$(VIEW_WORK)/$(1)_sdc.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
+	@$$(call layout_stamp,$$@,flow/sdc_view.tcl flow/sdc_check.tcl flow/view_session.tcl $(TIMING_SCRIPTS) \
+	  $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.spef $(SDC_HELPER) $(CROSSING_CONFIG),$(2)_$(3) $(OPENROAD_VERSION))
+$(FINAL_DIR)/$(1).sdc: $(VIEW_WORK)/$(1)_sdc.sha256
+	@export MODE=$(2) CORNER=$(3) VIEW_SPEF=$(LAYOUT_DIR)/7_eco.spef VIEW_WORK=$(VIEW_WORK) \
+	  MODE_SDC=constraints/fvp_$(2).sdc VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
+	  VIEW_SLACK=$(VIEW_WORK)/$(1)_sdc_slack.rpt CROSSING_CONFIG=$(CROSSING_CONFIG) && \
+	$$(call view_run,$(OPENROAD),flow/sdc_view.tcl,$(VIEW_WORK)/sdc_view_$(1).log) && \
+	env $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) -log $(VIEW_WORK)/sdc_check_$(1).log \
 	  flow/sdc_check.tcl > /dev/null; \
-	status=$$?; sed -n '/^clock /,$$p' $(VIEW_WORK)/sdc_check_$*.log; \
-	if grep -E '^\[(WARNING|ERROR)' $(VIEW_WORK)/sdc_check_$*.log; then status=1; fi; \
-	if [ $$status -ne 0 ]; then echo "FAIL sdc view $*: see $(VIEW_WORK)/sdc_check_$*.log"; exit 1; fi; \
-	cp $(VIEW_WORK)/fvp_$*.sdc $@ && echo "PASS sdc view $*: read alone with no warning, same slack by clock"
+	status=$$$$?; sed -n '/^clock /,$$$$p' $(VIEW_WORK)/sdc_check_$(1).log; \
+	if grep -E '^\[(WARNING|ERROR)' $(VIEW_WORK)/sdc_check_$(1).log; then status=1; fi; \
+	if [ $$$$status -ne 0 ]; then echo "FAIL sdc view $(1): see $(VIEW_WORK)/sdc_check_$(1).log"; exit 1; fi; \
+	cp $(VIEW_WORK)/$(1).sdc $$@ && echo "PASS sdc view $(1): read alone with no warning, same slack by clock"
+.PRECIOUS: $(VIEW_WORK)/$(1)_sdc.sha256 $(FINAL_DIR)/$(1).sdc
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SPEF_CORNERS),\
+  $(eval $(call sdc_view,$(GRADE_NAME_$(grade))_$(mode)_$(corner),$(mode),$(corner),$(GRADE_PERIOD_$(grade)))))))
+
 $(VIEW_WORK)/fvp_%_model.sdc: $(FINAL_DIR)/fvp_%.sdc
 	grep -v '^set_driving_cell' $< > $@
-.PRECIOUS: $(VIEW_WORK)/fvp_%_sdc.sha256 $(FINAL_DIR)/fvp_%.sdc $(VIEW_WORK)/fvp_%_model.sdc
+.PRECIOUS: $(VIEW_WORK)/fvp_%_model.sdc
 
 # timing view of each mode and corner in a session of its own; the functional sessions also
 # write the parasitics of their corner, and the typical one the abstract and the netlist
