@@ -11,9 +11,9 @@ set ::clock_tree_built 1
 read_sdc constraints/fvp_$mode.sdc
 set_propagated_clock [all_clocks]
 
-report_slack_summary $::env(LAYOUT_DIR)/8_timing_${mode}_$corner.rpt
+report_slack_summary $::env(TIMING_REPORT)
 
 # clock arrival at registers and macros, as sign-off's single-corner timing sees it
-if {$mode eq "func"} {
-  report_clock_tree $::env(LAYOUT_DIR)/8_clock_$corner.rpt
+if {[info exists ::env(CLOCK_REPORT)]} {
+  report_clock_tree $::env(CLOCK_REPORT)
 }

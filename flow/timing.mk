@@ -1,22 +1,34 @@
 TIMING_MODES = func bist shift
 TIMING_CORNERS = SS TT FF
 TIMING_THREADS = 2
-TIMING_REPORTS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
-  $(LAYOUT_DIR)/8_timing_$(mode)_$(corner).rpt))
+TIMING_RUNS = $(foreach grade,$(GRADES),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
+  $(grade)_$(mode)_$(corner))))
+
+# the clock arrival report, which the period does not change, from the layout's own grade
+CLOCK_GRADE = 1g2
 
 .PHONY: corner-timing
 corner-timing: $(LAYOUT_DIR)/8_timing.rpt
 
-# worst slack of the final database by mode and corner, one session each
-$(LAYOUT_DIR)/8_timing_%.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
-	@$(call layout_stamp,$@,flow/corner_timing.tcl $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb $(LAYOUT_DIR)/7_eco.spef,$*)
-$(LAYOUT_DIR)/8_timing_%.rpt: $(LAYOUT_DIR)/8_timing_%.sha256
-	mode=$$(echo $* | cut -d_ -f1) && corner=$$(echo $* | cut -d_ -f2) && \
-	  export MODE=$$mode CORNER=$$corner && $(call layout_run,8_timing_$*,flow/corner_timing.tcl,$(TIMING_THREADS))
+# worst slack of the final database by grade, mode and corner, one session each, with the period
+# of the grade
+# $(call corner_timing,GRADE,MODE,CORNER)
+define corner_timing
+$(LAYOUT_DIR)/8_timing_$(1)_$(2)_$(3).sha256 $(LAYOUT_DIR)/8_timing_$(1)_$(2)_$(3).rpt: \
+  private CORE_PERIOD_PS = $(GRADE_PERIOD_$(1))
+$(LAYOUT_DIR)/8_timing_$(1)_$(2)_$(3).sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
+	@$$(call layout_stamp,$$@,flow/corner_timing.tcl $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb \
+	  $(LAYOUT_DIR)/7_eco.spef,$(1)_$(2)_$(3))
+$(LAYOUT_DIR)/8_timing_$(1)_$(2)_$(3).rpt: $(LAYOUT_DIR)/8_timing_$(1)_$(2)_$(3).sha256
+	export MODE=$(2) CORNER=$(3) TIMING_REPORT=$$@ \
+	  $(if $(filter $(1)_$(2),$(CLOCK_GRADE)_func),CLOCK_REPORT=$(LAYOUT_DIR)/8_clock_$(3).rpt) && \
+	  $$(call layout_run,8_timing_$(1)_$(2)_$(3),flow/corner_timing.tcl,$(TIMING_THREADS))
+.PRECIOUS: $(LAYOUT_DIR)/8_timing_$(1)_$(2)_$(3).sha256 $(LAYOUT_DIR)/8_timing_$(1)_$(2)_$(3).rpt
+endef
+timing_word = $(word $(1),$(subst _, ,$(2)))
+$(foreach run,$(TIMING_RUNS),$(eval $(call corner_timing,$(call timing_word,1,$(run)),$(call timing_word,2,$(run)),$(call timing_word,3,$(run)))))
 
-.PRECIOUS: $(LAYOUT_DIR)/8_timing_%.sha256 $(LAYOUT_DIR)/8_timing_%.rpt
-
-$(LAYOUT_DIR)/8_timing.rpt: $(TIMING_REPORTS)
+$(LAYOUT_DIR)/8_timing.rpt: $(foreach run,$(TIMING_RUNS),$(LAYOUT_DIR)/8_timing_$(run).rpt)
 	for report in $^; do name=$$(basename $$report .rpt); \
 	  sed -n '2,$$p' $$report | sed "s/^/$${name#8_timing_} /"; done > $@
 	cat $@
