@@ -13,6 +13,10 @@ SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
 EQUIV_THREADS = 4
 EQUIV_WALL_S = 3600
 
+# the comment by which the layout tool's timing views say that the early delays stand in the
+# groups with an sdf_cond
+VIEW_EARLY_NOTE = Early times stand in the groups with an sdf_cond.
+
 # synthesis
 # $(call synth_run,OUT_DIR,TOP,RTL,SDC,LIBERTY,LEF)
 synth_run = mkdir -p $(1) && rm -rf $(1)/stages && \
