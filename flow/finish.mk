@@ -118,14 +118,25 @@ $(VIEW_WORK)/fvp_%_model.sdc: $(FINAL_DIR)/fvp_%.sdc
 
 # timing view of each mode and corner in a session of its own; the functional sessions also
 # write the parasitics of their corner, and the typical one the abstract and the netlist
+# The writer derates the check arcs but not the delay arcs, so each view is written into the work
+# folder and its delay tables then scaled by the derates of its constraints. The guard covers the
+# interpolation of the tables at the top, which read an arc up to 0.78 ps better than the block's
+# own (the setup of scan_in[0] in shift at SS).
+VIEW_GUARD_PS = 1
+MODEL_SDC_NAME = $(GRADE_NAME_$(MODEL_GRADE))
 # $(call model_view,MODE,CORNER)
 define model_view
-$(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256: $(LAYOUT_DIR)/7_eco.odb $(VIEW_WORK)/fvp_$(1)_$(2)_model.sdc layout-force
-	@$$(call layout_stamp,$$@,flow/finish.tcl $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb \
-	  $(VIEW_WORK)/fvp_$(1)_$(2)_model.sdc $(FINISH_HOOK),$(1) $(2))
+$(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256 $(FINAL_DIR)/fvp_$(1)_$(2).lib: private CORE_PERIOD_PS = $(GRADE_PERIOD_$(MODEL_GRADE))
+$(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256: $(LAYOUT_DIR)/7_eco.odb $(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc layout-force
+	@$$(call layout_stamp,$$@,flow/finish.tcl flow/derate_view.py $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb \
+	  $(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc $(FINISH_HOOK),$(1) $(2) $(VIEW_GUARD_PS))
 $(FINAL_DIR)/fvp_$(1)_$(2).lib: $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256
-	export $(FINISH_ENV) MODE=$(1) CORNER=$(2) MODEL_SDC=$(VIEW_WORK)/fvp_$(1)_$(2)_model.sdc && \
+	export $(FINISH_ENV) MODE=$(1) CORNER=$(2) MODEL_SDC=$(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc \
+	  MODEL_LIB=$(VIEW_WORK)/fvp_$(1)_$(2)_written.lib && \
 	  $$(call view_run,$(PNR),flow/finish.tcl,$(VIEW_WORK)/views_$(1)_$(2).log)
+	$(PYTHON) flow/derate_view.py --sdc $(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc \
+	  --input $(VIEW_WORK)/fvp_$(1)_$(2)_written.lib --early-note '$(VIEW_EARLY_NOTE)' \
+	  --guard $(VIEW_GUARD_PS) --output $$@
 .PRECIOUS: $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256 $(FINAL_DIR)/fvp_$(1)_$(2).lib
 endef
 $(foreach view,$(MODEL_VIEWS),$(eval $(call model_view,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))

@@ -18,7 +18,8 @@ if {[info exists ::env(FINISH_HOOK)] && $::env(FINISH_HOOK) ne ""} {
 # parasitics and timing view
 # Extraction goes on past shorts and opens, which the routing reports count, so that a layout
 # with violations left still gets its views. The functional sessions write the hand-off
-# parasitics, one file a corner.
+# parasitics, one file a corner. The view goes to the work folder, since its delay arcs still
+# lack the derates.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
 set spef $work_dir/fvp_${mode}_$corner.spef
 if {$mode eq "func"} {
@@ -26,7 +27,7 @@ if {$mode eq "func"} {
 }
 write_spef $spef
 read_spef $spef
-write_timing_model -library_name fvp_${mode}_$corner -cell_name fvp $final_dir/fvp_${mode}_$corner.lib
+write_timing_model -library_name fvp_${mode}_$corner -cell_name fvp $::env(MODEL_LIB)
 report_clock_slew $work_dir/fvp_${mode}_${corner}_clock_slew.rpt
 
 # abstract and netlist, written once with the typical functional view
