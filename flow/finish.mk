@@ -149,48 +149,46 @@ $(FINAL_DIR)/fvp_pins.csv: $(LAYOUT_DIR)/7_eco.odb flow/pin_order.py
 	  > $(VIEW_WORK)/pins.txt && cat $(VIEW_WORK)/pins.txt
 
 # each timing view read back at a top with one instance of the block, against the routed block's
-# own timing of the same ports in the same mode and corner, setup and clock to output in every
-# view, hold and the min clock to output as well at FF. MODEL_LIB_DIR=FOLDER takes the views from
-# another folder, with their reports in MODEL_CHECK_DIR.
+# own timing of the same ports in the same mode and corner, at each grade with that grade's
+# constraints and SDC view: setup, hold and the max and min clock to output. MODEL_LIB_DIR=FOLDER
+# takes the views from another folder, with their reports in MODEL_CHECK_DIR.
 MODEL_LIB_DIR ?= $(FINAL_DIR)
 MODEL_CHECK_DIR ?= $(VIEW_WORK)/model_check
 MODEL_CHECK_PORTS_func = pix_* res_* ahb_*
 MODEL_CHECK_PORTS_shift = pix_* res_* ahb_* scan_in* scan_out*
-MODEL_CHECK_HOLD_VIEWS = func_FF
 
-# tolerances, as a share of the path delays of each arc
-# A view has one clock-to-output table a pin, written from the late path without on-chip
-# variation, and a top reads it for hold as well. At FF it comes 5.2 to 6.8% over the block's own
-# early arrival, 5.3% of which is the early derate that the top applies to the views, so the min
-# clock to output is held to 8%.
+# No arc of a view may read better at the top than the block's own, and every arc must lie within
+# this share of its path delays.
 MODEL_CHECK_SHARE = 0.05
-MODEL_CHECK_MIN_OUTPUT_SHARE = 0.08
 PORT_TIMING_ENV = SIDE=$(1) MODE=$(2) CORNER=$(3) PORT_PATTERNS='$(MODEL_CHECK_PORTS_$(2))' VIEW_WORK=$(VIEW_WORK) \
-  PORT_DELAYS='max$(if $(filter $(2)_$(3),$(MODEL_CHECK_HOLD_VIEWS)), min)' \
-  MODE_SDC=constraints/fvp_$(2).sdc VIEW_SDC=$(FINAL_DIR)/fvp_$(2)_$(3).sdc VIEW_SPEF=$(FINAL_DIR)/fvp_$(3).spef \
-  BLOCK_LEF=$(FINAL_DIR)/fvp.lef BLOCK_NETLIST=$(FINAL_DIR)/fvp.v MODEL_LIB=$(MODEL_LIB_DIR)/fvp_$(2)_$(3).lib
+  PORT_DELAYS='max min' MODE_SDC=constraints/fvp_$(2).sdc VIEW_SDC=$(FINAL_DIR)/$(4)_$(2)_$(3).sdc \
+  VIEW_SPEF=$(FINAL_DIR)/fvp_$(3).spef BLOCK_LEF=$(FINAL_DIR)/fvp.lef BLOCK_NETLIST=$(FINAL_DIR)/fvp.v \
+  MODEL_LIB=$(MODEL_LIB_DIR)/fvp_$(2)_$(3).lib
 
-# $(call port_timing_rules,MODE,CORNER)
+# $(call port_timing_rules,GRADE,MODE,CORNER)
 define port_timing_rules
-$(VIEW_WORK)/ports_block_$(1)_$(2).tsv: $(FINAL_DIR)/fvp_$(2).spef $(FINAL_DIR)/fvp_$(1)_$(2).sdc flow/port_timing.tcl \
-    flow/view_session.tcl $(TIMING_SCRIPTS)
-	export $(call PORT_TIMING_ENV,block,$(1),$(2)) PORT_TIMING=$$@ && \
-	  $$(call view_run,$(PNR),flow/port_timing.tcl,$(VIEW_WORK)/ports_block_$(1)_$(2).log)
-$(MODEL_CHECK_DIR)/ports_model_$(1)_$(2).tsv: $(MODEL_LIB_DIR)/fvp_$(1)_$(2).lib $(FINAL_DIR)/fvp_$(1)_$(2).sdc \
-    $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v flow/port_timing.tcl $(TIMING_SCRIPTS)
-	mkdir -p $(MODEL_CHECK_DIR) && export $(call PORT_TIMING_ENV,model,$(1),$(2)) PORT_TIMING=$$@ \
-	  TOP_NETLIST=$(MODEL_CHECK_DIR)/fvp_top_$(1)_$(2).v TOP_SDC=$(MODEL_CHECK_DIR)/fvp_top_$(1)_$(2).sdc && \
-	  $$(call view_run,$(OPENROAD),flow/port_timing.tcl,$(MODEL_CHECK_DIR)/ports_model_$(1)_$(2).log)
+$(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).tsv $(MODEL_CHECK_DIR)/ports_model_$(1)_$(2)_$(3).tsv: \
+  private CORE_PERIOD_PS = $(GRADE_PERIOD_$(1))
+$(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).tsv: $(FINAL_DIR)/fvp_$(3).spef $(FINAL_DIR)/$(GRADE_NAME_$(1))_$(2)_$(3).sdc \
+    flow/port_timing.tcl flow/view_session.tcl $(TIMING_SCRIPTS)
+	export $(call PORT_TIMING_ENV,block,$(2),$(3),$(GRADE_NAME_$(1))) PORT_TIMING=$$@ && \
+	  $$(call view_run,$(PNR),flow/port_timing.tcl,$(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).log)
+$(MODEL_CHECK_DIR)/ports_model_$(1)_$(2)_$(3).tsv: $(MODEL_LIB_DIR)/fvp_$(2)_$(3).lib \
+    $(FINAL_DIR)/$(GRADE_NAME_$(1))_$(2)_$(3).sdc $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v flow/port_timing.tcl $(TIMING_SCRIPTS)
+	mkdir -p $(MODEL_CHECK_DIR) && export $(call PORT_TIMING_ENV,model,$(2),$(3),$(GRADE_NAME_$(1))) PORT_TIMING=$$@ \
+	  TOP_NETLIST=$(MODEL_CHECK_DIR)/fvp_top_$(1)_$(2)_$(3).v TOP_SDC=$(MODEL_CHECK_DIR)/fvp_top_$(1)_$(2)_$(3).sdc && \
+	  $$(call view_run,$(OPENROAD),flow/port_timing.tcl,$(MODEL_CHECK_DIR)/ports_model_$(1)_$(2)_$(3).log)
 endef
-$(foreach view,$(MODEL_VIEWS),$(eval $(call port_timing_rules,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))
+$(foreach grade,$(GRADES),$(foreach view,$(MODEL_VIEWS),\
+  $(eval $(call port_timing_rules,$(grade),$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view)))))))
+MODEL_CHECKS = $(foreach grade,$(GRADES),$(addprefix $(grade)_,$(MODEL_VIEWS)))
 
-timing-model-check: $(foreach view,$(MODEL_VIEWS),$(VIEW_WORK)/ports_block_$(view).tsv \
-    $(MODEL_CHECK_DIR)/ports_model_$(view).tsv)
-	@status=0; for view in $(MODEL_VIEWS); do \
-	  $(PYTHON) scripts/compare_port_timing.py --block $(VIEW_WORK)/ports_block_$$view.tsv \
-	    --model $(MODEL_CHECK_DIR)/ports_model_$$view.tsv --label "$$view" --config $(CROSSING_CONFIG) \
-	    --share $(MODEL_CHECK_SHARE) --min-output-share $(MODEL_CHECK_MIN_OUTPUT_SHARE) \
-	    --table $(MODEL_CHECK_DIR)/ports_$$view.txt || status=1; \
+timing-model-check: $(foreach check,$(MODEL_CHECKS),$(VIEW_WORK)/ports_block_$(check).tsv \
+    $(MODEL_CHECK_DIR)/ports_model_$(check).tsv)
+	@status=0; for check in $(MODEL_CHECKS); do \
+	  $(PYTHON) scripts/compare_port_timing.py --block $(VIEW_WORK)/ports_block_$$check.tsv \
+	    --model $(MODEL_CHECK_DIR)/ports_model_$$check.tsv --label "$$check" --config $(CROSSING_CONFIG) \
+	    --share $(MODEL_CHECK_SHARE) --table $(MODEL_CHECK_DIR)/ports_$$check.txt || status=1; \
 	done; exit $$status
 
 # layout stream

@@ -1,7 +1,22 @@
 set side $::env(SIDE)
 set corner $::env(CORNER)
+# The clock ports have no driving cell on either side, as the views are written, so that the
+# clock edge reaches the block's clock pin at once and the arcs are compared from there. The top
+# models the driver on a lumped pin and the block on its routed net, which set their clock pins
+# 3 to 5 ps apart.
 if {$side eq "block"} {
   source [file join [file dirname [info script]] view_session.tcl]
+  rename set_driving_cell ::mode_set_driving_cell
+  proc set_driving_cell {args} {
+    set data_ports [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+    set ports [lmap port [lindex $args end] {
+      if {[get_full_name $port] ni $data_ports} {
+        continue
+      }
+      set port
+    }]
+    ::mode_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
   source $::env(MODE_SDC)
 } else {
   source [file join [file dirname [info script]] timing.tcl]
@@ -47,6 +62,9 @@ if {$side eq "block"} {
   foreach line [split [read $view] \n] {
     if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_driving_cell|set_load|set_input_delay|set_output_delay) } $line]} {
       regsub { -reference_pin \[get_pins (\{[^\}]*\}|[^] ]+)\]} $line {} line
+      if {[regexp {^set_driving_cell } $line] && ![regsub {\[all_inputs\]$} $line {[all_inputs -no_clocks]} line]} {
+        error "no driving cell line on all inputs in $::env(VIEW_SDC): $line"
+      }
       puts $top_sdc $line
     }
   }
@@ -100,10 +118,10 @@ proc port_path_end {port direction delay} {
 
 # one line a port and path delay: name, direction, max or min, clock, figure and the delays that
 # the tolerance is a share of
-# An input's max figure is the time before the capturing edge at the clock pin by which its data
-# must reach the pin, and its min figure the time after the same edge for which the data must
-# stay, uncertainty included in both. An output's figure is the arrival after the launching edge.
-# None depends on the reference pins of the block's own constraints.
+# An input's max figure is the time before the capturing edge at the block's clock pin by which
+# its data must reach the pin, and its min figure the time after the same edge for which the data
+# must stay, uncertainty included in both. An output's figure is its arrival after the launching
+# edge. None depends on the reference pins of the block's own constraints or on the period.
 set out [open $::env(PORT_TIMING) w]
 set count 0
 foreach port [lsort -dictionary [lmap port [get_ports $::env(PORT_PATTERNS)] {get_full_name $port}]] {
@@ -119,7 +137,7 @@ foreach port [lsort -dictionary [lmap port [get_ports $::env(PORT_PATTERNS)] {ge
       puts $out [join [list $port $direction $delay $clocks - -] \t]
       continue
     }
-    set clock [get_name [get_property $path_end endpoint_clock]]
+    set clock [get_property $path_end endpoint_clock]
     set arrival [ps [$path_end data_arrival_time]]
     if {$direction eq "input"} {
       # The data start at the block's own pin: the port itself in the block, where the driving cell's
@@ -127,8 +145,7 @@ foreach port [lsort -dictionary [lmap port [get_ports $::env(PORT_PATTERNS)] {ge
       set start [get_property [lindex [get_property $path_end points] [expr {$side eq "block" ? 0 : 1}]] arrival]
       set slack [get_property $path_end slack]
       if {$delay eq "max"} {
-        set period [get_property [get_property $path_end endpoint_clock] period]
-        set figure [expr {$period - $slack - $start}]
+        set figure [expr {[get_property $clock period] - $slack - $start}]
       } else {
         set figure [expr {$start - $slack}]
       }
@@ -137,6 +154,7 @@ foreach port [lsort -dictionary [lmap port [get_ports $::env(PORT_PATTERNS)] {ge
       set figure $arrival
       set delays $arrival
     }
+    set clock [get_name $clock]
     puts $out [join [list $port $direction $delay $clock [format %.2f $figure] [format %.2f $delays]] \t]
     incr count
   }

@@ -10,6 +10,13 @@ import tomllib
 ARCS = {("input", "max"): "setup", ("input", "min"): "hold",
         ("output", "max"): "clock to output", ("output", "min"): "min clock to output"}
 
+# Direction in which the view may differ from the block at the top: a setup or hold need and a
+# max clock to output no smaller than the block's own, a min clock to output no larger.
+BOUND = {"setup": 1, "hold": 1, "clock to output": 1, "min clock to output": -1}
+
+# Both reports give their figures to 0.01 ps, so two equal figures can read up to 0.01 ps apart.
+ROUNDING_PS = 0.01
+
 
 def read_ports(path):
     """Timing of each port and path delay (max or min), keyed by both."""
@@ -62,8 +69,6 @@ def main():
     parser.add_argument("--label", required=True, help="mode and corner, for the report")
     parser.add_argument("--config", required=True, help="sign-off configuration with the untimed ports")
     parser.add_argument("--share", type=float, default=0.05, help="tolerance, as a share of the path's delays")
-    parser.add_argument("--min-output-share", type=float, default=0.05,
-                        help="tolerance of the min clock-to-output arcs, the same way")
     parser.add_argument("--table", required=True, help="file for the table of every port")
     arguments = parser.parse_args()
 
@@ -108,10 +113,15 @@ def main():
             continue
         arc = ARCS[block_direction, delay]
         difference = model_figure - block_figure
-        share = arguments.min_output_share if arc == "min clock to output" else arguments.share
-        tolerance = share * delays
-        verdict = "ok" if abs(difference) <= tolerance else "FAIL"
-        if verdict == "FAIL":
+        tolerance = arguments.share * delays
+        verdict = "ok"
+        if BOUND[arc] * difference < -ROUNDING_PS - 1e-9:
+            verdict = "FAIL"
+            side = "under" if BOUND[arc] > 0 else "over"
+            failures.append(f"{label}: {arc} {model_figure:.2f} ps in the model, {side} the block's own "
+                            f"{block_figure:.2f} ps by {abs(difference):.2f} ps")
+        elif abs(difference) > tolerance:
+            verdict = "FAIL"
             failures.append(f"{label}: {arc} {model_figure:.2f} ps in the model against {block_figure:.2f} ps "
                             f"in the block, off by {difference:+.2f} ps, tolerance {tolerance:.2f} ps")
         rows.append((port, arc, block_clock, block_figure, model_figure, difference, tolerance, verdict))
@@ -148,13 +158,11 @@ def main():
         failing = len({failure.split(":")[0].removesuffix(" (min)") for failure in failures})
         print(f"FAIL timing model {arguments.label}: {failing} of {len(ports)} ports")
         return 1
-    shares = f"{arguments.share:.0%}"
-    if any(row[1] == "min clock to output" for row in rows):
-        shares += f" ({arguments.min_output_share:.0%} for min clock to output)"
     worst = max(rows, key=lambda row: abs(row[5]) / row[6] if row[6] > 0 else float("inf"))
-    print(f"PASS timing model {arguments.label}: {compared} arcs of {len(ports)} ports within {shares} of their path "
-          f"delays, largest {abs(worst[5]) / worst[6]:.0%} of the tolerance at {worst[0]} ({worst[1]}); "
-          f"{len(untimed)} untimed in both, {len(crossings)} not compared as crossings")
+    print(f"PASS timing model {arguments.label}: {compared} arcs of {len(ports)} ports no better than the block "
+          f"and within {arguments.share:.0%} of their path delays, largest {abs(worst[5]) / worst[6]:.0%} of the "
+          f"tolerance at {worst[0]} ({worst[1]}); {len(untimed)} untimed in both, {len(crossings)} not compared "
+          "as crossings")
     return 0
 
 
