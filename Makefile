@@ -46,15 +46,25 @@ model-check:
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# sign-off checks of the sources: lock, design, the testbench, its coverage and its mutants
-bench:
-	signoff run signoff/fvp.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+# sign-off configurations, one a grade: clk_core at 1.0 GHz and at 1.2 GHz
+SIGNOFF_CONFIGS = fvp fvp_1g2
 
-# the whole sign-off from a clean build to GDS, with the project's own checks
+# sign-off checks of the sources at each grade: lock, design, the testbench, its coverage and its
+# mutants. Every grade runs, and any that fails fails the target.
+bench:
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/bench$${config#fvp} || status=1; \
+	done; exit $$status
+
+# the whole sign-off from a clean build to GDS, with the project's own checks, and then each
+# grade's sign-off of the same layout in turn, on 12 of the machine's 15 cores
 # (make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
 signoff: finish corner-timing timing-model-check layout-check scan-shift four-state vt-mix
-	signoff run signoff/fvp.toml -j 12 $(SIGNOFF_ARGS) --out build/signoff/fvp
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  signoff run signoff/$$config.toml -j 12 $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
+	done; exit $$status
 
 # sign-off's early checks of the constraints and taps on the placed design
 early: $(BUILD)/layout/4_place.odb
