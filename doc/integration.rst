@@ -11,6 +11,48 @@ SRAM macros, placed as that document's section Macro placement gives them.
 Its ports and registers are specified in *FVP interface*.
 
 
+Release 1.2
+===========
+
+Release 1.2 replaces release 1.1 in place and adds a faster grade of the
+same block. One layout is closed with ``clk_core`` at 0.832 ns and is
+signed off twice, at 1.0 GHz (``signoff/fvp.toml``) and at 1.2 GHz
+(``signoff/fvp_1g2.toml``). The function, the ports, the pin order view,
+the outline, the keep-out, the modes, ``hclk``, the shift clock and the
+port budgets outside the block are those of release 1.1. For the top only
+the views change: a top at either grade takes the new GDS, LEF, netlist,
+SPEF and timing views, and the SDC views of its own grade.
+
+.. list-table:: Views by grade
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Top at 1.0 GHz
+     - Top at 1.2 GHz
+   * - SDC
+     - ``fvp_<mode>_<corner>.sdc``
+     - ``fvp_1g2_<mode>_<corner>.sdc``
+   * - Liberty
+     - ``fvp_func_SS.lib``, ``fvp_func_TT.lib``, ``fvp_func_FF.lib``,
+       ``fvp_shift_SS.lib``
+     - the same files
+   * - LEF, netlist, SPEF, GDS
+     - ``fvp.lef``, ``fvp.v``, ``fvp_<corner>.spef``, ``fvp.gds``
+     - the same files
+
+The two SDC sets differ only in the ``clk_core`` period of ``func`` and
+``bist`` (1000 and 832 ps). The shift files are the same at both grades and
+are written for each, so that a top takes one set. One set of timing views
+serves both grades, because no arc of a view depends on the period: each
+view is written from the constraints of its mode, where the period sets
+only the checks. The timing-model check reads the same views at a top
+against the block's own timing at each grade.
+
+The timing views now carry the block's on-chip variation (section Timing
+views). A top therefore applies no derate of its own to the block's arcs.
+
+
 Release 1.1
 ===========
 
@@ -142,7 +184,7 @@ Clocks
      - Shift
      - Source and use
    * - ``clk_core``
-     - 1.0 GHz
+     - 1.0 GHz, or 1.2 GHz (0.832 ns) in the faster grade
      - 100 MHz
      - The chip's core clock. Datapath, macros, sequencer, memory BIST and
        the core side of the crossings.
@@ -154,12 +196,56 @@ Clocks
 
 The two clocks have no phase relation, and the block needs none. Each
 enters on the south edge and drives its own tree inside the block. The
-insertion delay of each tree at SS, TT and FF, as its mean over the
-register clock pins and its spread, is given in *FVP stack processor
-plan*, section Clock trees, and the Liberty views carry it as the minimum
-and maximum clock tree path of each clock pin. Both clocks must run while
-either reset is asserted. The top must
-not add a clock gate or divider in front of either clock pin.
+Liberty views carry each tree's insertion delay as the minimum and maximum
+clock tree path of its clock pin, early and late derated. Both clocks must
+run while either reset is asserted. The top must not add a clock gate or
+divider in front of either clock pin.
+
+The arrival of each clock at the register clock pins, from the sign-off's
+timing at each corner with the BUFx4_ASAP7_75t_L driver of the SDC views,
+is given below. The layout is the same at both grades, so its tree is
+too. The release 1.1 figures are those of run r22, and the rows of
+release 1.2 are given by its closing run.
+
+.. list-table:: Clock arrival at the registers (ps)
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - Release and clock
+     - SS mean
+     - SS spread
+     - TT mean
+     - TT spread
+     - FF mean
+     - FF spread
+   * - Release 1.1 (run r22), ``clk_core``
+     - 273.2
+     - 24.0
+     - 204.2
+     - 23.3
+     - 165.7
+     - 27.3
+   * - Release 1.1 (run r22), ``hclk``
+     - 157.6
+     - 17.2
+     - 118.6
+     - 8.4
+     - 95.9
+     - 4.9
+   * - Release 1.2, ``clk_core``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - Release 1.2, ``hclk``
+     -
+     -
+     -
+     -
+     -
+     -
 
 
 Resets
@@ -217,8 +303,9 @@ Hand-off views
        the keep-out for the monitor.
      -
    * - Liberty
-     - Timing model of the block at its ports, from the routed design.
-     - func at SS, TT and FF, shift at SS
+     - Timing model of the block at its ports, from the routed design,
+       with the block's on-chip variation on every arc.
+     - func at SS, TT and FF, shift at SS, for both grades
    * - Netlist
      - Scan-inserted, routed netlist, with the macros as cells.
      -
@@ -228,7 +315,7 @@ Hand-off views
    * - SDC
      - Clocks, port delays, drivers and loads, case analysis and the
        written exceptions.
-     - func, bist, shift
+     - func, bist, shift at SS, TT and FF, one set for each grade
    * - BIST register map
      - Macro numbers, instances, places and the fail registers.
      - *FVP interface*, section Registers
@@ -240,11 +327,13 @@ SDC views
 =========
 
 The top takes the block's constraints from one file for each mode and
-corner, which ``make finish`` writes from the sign-off constraints of the
-mode: ``fvp_func_<corner>.sdc`` in mission mode, ``fvp_bist_<corner>.sdc``
-during the memory self-test and ``fvp_shift_<corner>.sdc`` in scan shift,
-where ``<corner>`` is SS, TT or FF. Each file is the mode's constraints
-written out flat, in ps and fF, and reads with no other file.
+corner of its grade, which ``make finish`` writes from the sign-off
+constraints of the mode with the grade's ``clk_core`` period:
+``fvp_func_<corner>.sdc`` in mission mode, ``fvp_bist_<corner>.sdc``
+during the memory self-test and ``fvp_shift_<corner>.sdc`` in scan shift at
+1.0 GHz, and the same names after ``fvp_1g2_`` at 1.2 GHz, where
+``<corner>`` is SS, TT or FF. Each file is the mode's constraints written
+out flat, in ps and fF, and reads with no other file.
 
 .. list-table::
    :header-rows: 1
@@ -255,18 +344,18 @@ written out flat, in ps and fF, and reads with no other file.
      - Clocks
      - Case analysis
      - Port delays outside the block
-   * - ``fvp_func_*.sdc``
+   * - ``fvp_func_*.sdc``, ``fvp_1g2_func_*.sdc``
      - mission
-     - ``clk_core`` 1.0 ns, ``hclk`` 4.0 ns
+     - ``clk_core`` 1.0 or 0.832 ns, ``hclk`` 4.0 ns
      - ``test_mode`` 0, ``scan_en`` 0, BIST-active 0
      - ``pix_*`` 400 ps, ``res_*`` 550 ps, ``ahb_*`` 1.8 ns in and
        2.0 ns out, test, BIST and reset pins 40% of their clock
-   * - ``fvp_bist_*.sdc``
+   * - ``fvp_bist_*.sdc``, ``fvp_1g2_bist_*.sdc``
      - memory self-test
-     - ``clk_core`` 1.0 ns, ``hclk`` 4.0 ns
+     - ``clk_core`` 1.0 or 0.832 ns, ``hclk`` 4.0 ns
      - ``test_mode`` 0, ``scan_en`` 0, BIST-active 1
      - as in mission mode
-   * - ``fvp_shift_*.sdc``
+   * - ``fvp_shift_*.sdc``, ``fvp_1g2_shift_*.sdc``
      - scan shift
      - both 10 ns
      - ``test_mode`` 1, ``scan_en`` 1
@@ -293,22 +382,50 @@ a clock moves by 0.1 ps or more against the mode constraints, or the
 number of timed endpoints changes. In run r15 all nine files read without
 a warning and with the same slack.
 
+
+Timing views
+============
+
 The Liberty views (``fvp_func_SS.lib``, ``fvp_func_TT.lib``,
-``fvp_func_FF.lib`` and ``fvp_shift_SS.lib``) are written from these files
-without ``set_driving_cell``, one corner a session. A top reads them with
-the clocks and port delays of the file of the same mode and corner, less
-the reference pins, which lie inside the block, and with propagated
-clocks. With ideal clocks OpenROAD takes the view's internal clock delay
-off every check and launch at the block's pins, and in run r15 the setup
-of ``pix_tdata[1]`` then read 170 ps against the block's own -73 ps. The
-clock-to-output arcs of the views carry no on-chip variation and come 3 to
-5% under the block's own figures, so the top derates them by its own 5%.
-In the FF view the input hold arcs equal the block's own hold within 4 ps,
-but the minimum clock-to-output arcs come 8.9 to 20.6 ps (5.2 to 6.7%) over
-the block's early arrival (run r22), because a view keeps one table a pin,
-written from the late path. A top that reads hold at the block's outputs
-from the views must therefore take 21 ps off them, or derate them early by
-7%, which its own 5% does not cover.
+``fvp_func_FF.lib`` and ``fvp_shift_SS.lib``) are written from the 1.0 GHz
+SDC views without ``set_driving_cell``, one corner a session, and serve
+both grades. Each output has two clock-to-output arcs: the late one in a
+plain timing group and the early one in a group with ``sdf_cond``. A top
+reads both, the larger for setup and the smaller for hold. The inputs have
+setup and hold arcs, and each clock pin its minimum and maximum clock tree
+path.
+
+Every arc carries the block's on-chip variation. The writer derates the
+setup and hold arcs itself but not the delay arcs, so ``make finish``
+scales each late clock-to-output table and the maximum clock tree path by
+1.05 and each early table and the minimum clock tree path by 0.95, the
+design-wide derates of the SDC view (``flow/derate_view.py``). It then adds
+1 ps to every late delay and to every setup and hold arc and takes 1 ps off
+every early delay, because the top interpolates the tables between the
+slews and loads at which they were written, which read an arc up to
+0.78 ps better than the block's own (the setup of ``scan_in[0]`` in shift
+at SS). So no max arc at the top reads under the
+block's late-derated figure, and no min arc over its early-derated one.
+
+The top must time the block's ports with these views as they are: with
+propagated clocks, the clocks, port delays and loads of the SDC view of the
+same mode and corner, less the reference pins, which lie inside the block,
+and no derate on the block instance's arcs. Its own derates apply to its
+own cells and wires, the driver of each of the block's clock ports among
+them. With ideal clocks OpenROAD takes the view's internal clock delay off
+every check and launch at the block's pins, and in run r15 the setup of
+``pix_tdata[1]`` then read 170 ps against the block's own -73 ps.
+
+``make timing-model-check`` reads each view at a top with one instance of
+the block, at both grades, and compares every port arc with the routed
+block's own timing of the same mode, corner and grade. Both sides leave
+the clock ports without a driver, as the views are written, so the arcs
+are compared from an ideal edge at the block's clock pin. The check fails
+where a setup or hold arc or a max clock to output reads under the block's
+own figure, or a min clock to output over it, by more than 0.01 ps, the
+rounding of the two reports. It also fails where an arc lies more than 5%
+of its path delays from the block's figure.
+
 Because the views leave out every exception given with ``-to``, the top
 times the crossings through them as ordinary checks. ``scan_in[0]`` feeds
 the first flop of chain 0, which runs on ``hclk``, so from release 1.1 on
@@ -337,11 +454,11 @@ port is held to 40% of its clock's period.
    * - ``pix_*``
      - 400 ps
      - 400 ps
-     - 570 ps in each direction
+     - 570 ps at 1.0 GHz and 402 ps at 1.2 GHz, in each direction
    * - ``res_*``
      - 550 ps
      - 550 ps
-     - 420 ps in each direction
+     - 420 ps at 1.0 GHz and 252 ps at 1.2 GHz, in each direction
    * - ``ahb_*``
      - 1.8 ns
      - 2.0 ns
@@ -372,12 +489,38 @@ the top's bumps or grid must reach the block at least that densely. *FVP
 stack processor plan*, section Power grid and IR drop, gives the pad
 positions and the measured drop.
 
-On the sustained workload at the typical corner the block draws 62.3 mW
-(run r22), about 1.1 W/mm\ :sup:`2`, where release 1.0 drew 111.3 mW. It is
-an estimate, because 50.8 mW of it is macro power from the SRAM models
-(their Liberty power plus the specification's 3.0 and 1.0 mW for each
-256x256 and 128x64 macro). Its worst static drop is 1.25% (8.8 mV), also an
-estimate.
+The power on the sustained workload at the typical corner and the worst
+static drop are given below for each grade, from the sign-off run of that
+grade. They are estimates, because most of the power is macro power from
+the SRAM models (their Liberty power plus the specification's 3.0 and 1.0
+mW for each 256x256 and 128x64 macro), and the drop rests on that power.
+The release 1.1 figures are those of run r22, where release 1.0 drew
+111.3 mW, and the rows of release 1.2 are given by its closing run.
+
+.. list-table:: Workload power and static drop (estimates)
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Release and grade
+     - Power
+     - Of it, macros
+     - Power density
+     - Worst drop
+   * - Release 1.1 (run r22), 1.0 GHz
+     - 62.3 mW
+     - 50.8 mW
+     - 1.1 W/mm\ :sup:`2`
+     - 1.25% (8.8 mV)
+   * - Release 1.2, 1.0 GHz
+     -
+     -
+     -
+     -
+   * - Release 1.2, 1.2 GHz
+     -
+     -
+     -
+     -
 
 
 Keep-out
