@@ -42,8 +42,10 @@ SPEF and timing views, and the SDC views of its own grade.
      - the same files
 
 The two SDC sets differ only in the ``clk_core`` period of ``func`` and
-``bist`` (1000 and 832 ps). The shift files are the same at both grades and
-are written for each, so that a top takes one set. One set of timing views
+``bist`` (1000 and 832 ps) and in what follows from it: the budgets of the
+test, BIST and reset pins, which are 40% of the period, and the bounds on
+the crossings and on ``rst_core_n``. The shift files are the same at both
+grades and are written for each, so that a top takes one set. One set of timing views
 serves both grades, because no arc of a view depends on the period: each
 view is written from the constraints of its mode, where the period sets
 only the checks. The timing-model check reads the same views at a top

@@ -260,6 +260,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.4%
      - r24-release-rebuild.rst
+   * - r25
+     - bd7a235
+     - views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54.4%
+     - r25-views-ocv.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
