@@ -50,12 +50,16 @@ model-check:
 SIGNOFF_CONFIGS = fvp fvp_1g2
 
 # sign-off checks of the sources at each grade: lock, design, the testbench, its coverage and its
-# mutants. Every grade runs, and any that fails fails the target.
+# mutants. The grades run side by side on 7 cores each, each into its own folder and log, and any
+# that fails fails the target.
+BENCH_CORES = 7
 bench:
-	@status=0; for config in $(SIGNOFF_CONFIGS); do \
-	  signoff run signoff/$$config.toml --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/bench$${config#fvp} || status=1; \
-	done; exit $$status
+	@mkdir -p build/signoff && jobs=; for config in $(SIGNOFF_CONFIGS); do \
+	  out=build/signoff/bench$${config#fvp}; \
+	  signoff run signoff/$$config.toml -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants \
+	    --out $$out > $$out.log 2>&1 & jobs="$$jobs $$!"; \
+	done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/bench$${config#fvp}.log; done; exit $$status
 
 # the whole sign-off from a clean build to GDS, with the project's own checks, and then each
 # grade's sign-off of the same layout in turn, on 12 of the machine's 15 cores
