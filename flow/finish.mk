@@ -10,8 +10,19 @@ ECO_THREADS = 8
 VIEW_THREADS = 4
 SPEF_CORNERS = SS TT FF
 SDC_MODES = func bist shift
-SDC_VIEWS = $(foreach mode,$(SDC_MODES),$(foreach corner,$(SPEF_CORNERS),$(mode)_$(corner)))
 MODEL_VIEWS = func_SS func_TT func_FF shift_SS
+
+# grades of the hand-off: the clk_core period of each in ps, and the name that its SDC views start
+# with. The timing views serve both grades, since no arc depends on the period, and are written
+# from the views of the first.
+GRADES = 1g0 1g2
+GRADE_PERIOD_1g0 = 1000
+GRADE_PERIOD_1g2 = 832
+GRADE_NAME_1g0 = fvp
+GRADE_NAME_1g2 = fvp_1g2
+MODEL_GRADE = 1g0
+SDC_VIEWS = $(foreach grade,$(GRADES),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SPEF_CORNERS),\
+  $(GRADE_NAME_$(grade))_$(mode)_$(corner))))
 CTS_HOOK ?= $(wildcard tools/cts_hook.tcl)
 ROUTE_HOOK ?= $(wildcard tools/route_hook.tcl)
 ROUTED_HOOK ?= $(wildcard tools/routed_hook.tcl)
@@ -40,7 +51,7 @@ finish: gds views picture
 gds: $(FINAL_DIR)/fvp.gds
 views: $(foreach view,$(MODEL_VIEWS),$(FINAL_DIR)/fvp_$(view).lib) $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v \
   $(foreach corner,$(SPEF_CORNERS),$(FINAL_DIR)/fvp_$(corner).spef) \
-  $(foreach view,$(SDC_VIEWS),$(FINAL_DIR)/fvp_$(view).sdc) $(FINAL_DIR)/fvp_pins.csv
+  $(foreach view,$(SDC_VIEWS),$(FINAL_DIR)/$(view).sdc) $(FINAL_DIR)/fvp_pins.csv
 picture: $(FINAL_DIR)/fvp.png
 unit-picture: $(FINAL_DIR)/fvp_units.png
 
@@ -70,40 +81,62 @@ $(LAYOUT_DIR)/7_eco.odb: $(LAYOUT_DIR)/7_eco.sha256
 view_run = env $(LAYOUT_ENV) $(1) -exit -no_splash -threads $(VIEW_THREADS) -log $(3) $(2) > /dev/null \
   || { tail -n 20 $(3); exit 1; }
 
-# constraints by mode and corner, each read once with the sign-off's helper on the routed layout
-# and written flat with its port delays resolved, then read alone and held to the same slack by
-# clock. The sign-off reads each corner in a session of its own, and the register that its helper
-# takes as the reference for the port delays differs between corners.
+# constraints by grade, mode and corner, each read once with the sign-off's helper on the routed
+# layout and written flat with its port delays resolved, then read alone and held to the same
+# slack by clock. The sign-off reads each corner in a session of its own, and the register that
+# its helper takes as the reference for the port delays differs between corners. Each grade's
+# targets get its period, in their commands and their stamps, and pass it on to nothing that they
+# depend on.
 SDC_HELPER = /opt/signoff/sdc.tcl
 CROSSING_CONFIG = signoff/fvp_common.toml
-$(VIEW_WORK)/fvp_%_sdc.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
-	@$(call layout_stamp,$@,flow/sdc_view.tcl flow/sdc_check.tcl flow/view_session.tcl $(TIMING_SCRIPTS) \
-	  $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.spef $(SDC_HELPER) $(CROSSING_CONFIG),$* $(OPENROAD_VERSION))
-$(FINAL_DIR)/fvp_%.sdc: $(VIEW_WORK)/fvp_%_sdc.sha256
-	@view=$* && export MODE=$${view%_*} CORNER=$${view#*_} VIEW_SPEF=$(LAYOUT_DIR)/7_eco.spef VIEW_WORK=$(VIEW_WORK) \
-	  MODE_SDC=constraints/fvp_$${view%_*}.sdc VIEW_SDC=$(VIEW_WORK)/fvp_$*.sdc \
-	  VIEW_SLACK=$(VIEW_WORK)/fvp_$*_sdc_slack.rpt CROSSING_CONFIG=$(CROSSING_CONFIG) && \
-	$(call view_run,$(OPENROAD),flow/sdc_view.tcl,$(VIEW_WORK)/sdc_view_$*.log) && \
-	env $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) -log $(VIEW_WORK)/sdc_check_$*.log \
+
+# $(call sdc_view,NAME,MODE,CORNER,PERIOD)
+define sdc_view
+$(VIEW_WORK)/$(1)_sdc.sha256 $(FINAL_DIR)/$(1).sdc: private CORE_PERIOD_PS = $(4)
+$(VIEW_WORK)/$(1)_sdc.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force
+	@$$(call layout_stamp,$$@,flow/sdc_view.tcl flow/sdc_check.tcl flow/view_session.tcl $(TIMING_SCRIPTS) \
+	  $(LAYOUT_DIR)/7_eco.def $(LAYOUT_DIR)/7_eco.spef $(SDC_HELPER) $(CROSSING_CONFIG),$(2)_$(3) $(OPENROAD_VERSION))
+$(FINAL_DIR)/$(1).sdc: $(VIEW_WORK)/$(1)_sdc.sha256
+	@export MODE=$(2) CORNER=$(3) VIEW_SPEF=$(LAYOUT_DIR)/7_eco.spef VIEW_WORK=$(VIEW_WORK) \
+	  MODE_SDC=constraints/fvp_$(2).sdc VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
+	  VIEW_SLACK=$(VIEW_WORK)/$(1)_sdc_slack.rpt CROSSING_CONFIG=$(CROSSING_CONFIG) && \
+	$$(call view_run,$(OPENROAD),flow/sdc_view.tcl,$(VIEW_WORK)/sdc_view_$(1).log) && \
+	env $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(VIEW_THREADS) -log $(VIEW_WORK)/sdc_check_$(1).log \
 	  flow/sdc_check.tcl > /dev/null; \
-	status=$$?; sed -n '/^clock /,$$p' $(VIEW_WORK)/sdc_check_$*.log; \
-	if grep -E '^\[(WARNING|ERROR)' $(VIEW_WORK)/sdc_check_$*.log; then status=1; fi; \
-	if [ $$status -ne 0 ]; then echo "FAIL sdc view $*: see $(VIEW_WORK)/sdc_check_$*.log"; exit 1; fi; \
-	cp $(VIEW_WORK)/fvp_$*.sdc $@ && echo "PASS sdc view $*: read alone with no warning, same slack by clock"
+	status=$$$$?; sed -n '/^clock /,$$$$p' $(VIEW_WORK)/sdc_check_$(1).log; \
+	if grep -E '^\[(WARNING|ERROR)' $(VIEW_WORK)/sdc_check_$(1).log; then status=1; fi; \
+	if [ $$$$status -ne 0 ]; then echo "FAIL sdc view $(1): see $(VIEW_WORK)/sdc_check_$(1).log"; exit 1; fi; \
+	cp $(VIEW_WORK)/$(1).sdc $$@ && echo "PASS sdc view $(1): read alone with no warning, same slack by clock"
+.PRECIOUS: $(VIEW_WORK)/$(1)_sdc.sha256 $(FINAL_DIR)/$(1).sdc
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(SDC_MODES),$(foreach corner,$(SPEF_CORNERS),\
+  $(eval $(call sdc_view,$(GRADE_NAME_$(grade))_$(mode)_$(corner),$(mode),$(corner),$(GRADE_PERIOD_$(grade)))))))
+
 $(VIEW_WORK)/fvp_%_model.sdc: $(FINAL_DIR)/fvp_%.sdc
 	grep -v '^set_driving_cell' $< > $@
-.PRECIOUS: $(VIEW_WORK)/fvp_%_sdc.sha256 $(FINAL_DIR)/fvp_%.sdc $(VIEW_WORK)/fvp_%_model.sdc
+.PRECIOUS: $(VIEW_WORK)/fvp_%_model.sdc
 
 # timing view of each mode and corner in a session of its own; the functional sessions also
 # write the parasitics of their corner, and the typical one the abstract and the netlist
+# The writer derates the check arcs but not the delay arcs, so each view is written into the work
+# folder and its delay tables then scaled by the derates of its constraints. The guard covers the
+# interpolation of the tables at the top, which read an arc up to 0.78 ps better than the block's
+# own (the setup of scan_in[0] in shift at SS).
+VIEW_GUARD_PS = 1
+MODEL_SDC_NAME = $(GRADE_NAME_$(MODEL_GRADE))
 # $(call model_view,MODE,CORNER)
 define model_view
-$(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256: $(LAYOUT_DIR)/7_eco.odb $(VIEW_WORK)/fvp_$(1)_$(2)_model.sdc layout-force
-	@$$(call layout_stamp,$$@,flow/finish.tcl $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb \
-	  $(VIEW_WORK)/fvp_$(1)_$(2)_model.sdc $(FINISH_HOOK),$(1) $(2))
+$(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256 $(FINAL_DIR)/fvp_$(1)_$(2).lib: private CORE_PERIOD_PS = $(GRADE_PERIOD_$(MODEL_GRADE))
+$(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256: $(LAYOUT_DIR)/7_eco.odb $(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc layout-force
+	@$$(call layout_stamp,$$@,flow/finish.tcl flow/derate_view.py $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb \
+	  $(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc $(FINISH_HOOK),$(1) $(2) $(VIEW_GUARD_PS))
 $(FINAL_DIR)/fvp_$(1)_$(2).lib: $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256
-	export $(FINISH_ENV) MODE=$(1) CORNER=$(2) MODEL_SDC=$(VIEW_WORK)/fvp_$(1)_$(2)_model.sdc && \
+	export $(FINISH_ENV) MODE=$(1) CORNER=$(2) MODEL_SDC=$(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc \
+	  MODEL_LIB=$(VIEW_WORK)/fvp_$(1)_$(2)_written.lib && \
 	  $$(call view_run,$(PNR),flow/finish.tcl,$(VIEW_WORK)/views_$(1)_$(2).log)
+	$(PYTHON) flow/derate_view.py --sdc $(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc \
+	  --input $(VIEW_WORK)/fvp_$(1)_$(2)_written.lib --early-note '$(VIEW_EARLY_NOTE)' \
+	  --guard $(VIEW_GUARD_PS) --output $$@
 .PRECIOUS: $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256 $(FINAL_DIR)/fvp_$(1)_$(2).lib
 endef
 $(foreach view,$(MODEL_VIEWS),$(eval $(call model_view,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))
@@ -116,48 +149,46 @@ $(FINAL_DIR)/fvp_pins.csv: $(LAYOUT_DIR)/7_eco.odb flow/pin_order.py
 	  > $(VIEW_WORK)/pins.txt && cat $(VIEW_WORK)/pins.txt
 
 # each timing view read back at a top with one instance of the block, against the routed block's
-# own timing of the same ports in the same mode and corner, setup and clock to output in every
-# view, hold and the min clock to output as well at FF. MODEL_LIB_DIR=FOLDER takes the views from
-# another folder, with their reports in MODEL_CHECK_DIR.
+# own timing of the same ports in the same mode and corner, at each grade with that grade's
+# constraints and SDC view: setup, hold and the max and min clock to output. MODEL_LIB_DIR=FOLDER
+# takes the views from another folder, with their reports in MODEL_CHECK_DIR.
 MODEL_LIB_DIR ?= $(FINAL_DIR)
 MODEL_CHECK_DIR ?= $(VIEW_WORK)/model_check
 MODEL_CHECK_PORTS_func = pix_* res_* ahb_*
 MODEL_CHECK_PORTS_shift = pix_* res_* ahb_* scan_in* scan_out*
-MODEL_CHECK_HOLD_VIEWS = func_FF
 
-# tolerances, as a share of the path delays of each arc
-# A view has one clock-to-output table a pin, written from the late path without on-chip
-# variation, and a top reads it for hold as well. At FF it comes 5.2 to 6.8% over the block's own
-# early arrival, 5.3% of which is the early derate that the top applies to the views, so the min
-# clock to output is held to 8%.
+# No arc of a view may read better at the top than the block's own, and every arc must lie within
+# this share of its path delays.
 MODEL_CHECK_SHARE = 0.05
-MODEL_CHECK_MIN_OUTPUT_SHARE = 0.08
 PORT_TIMING_ENV = SIDE=$(1) MODE=$(2) CORNER=$(3) PORT_PATTERNS='$(MODEL_CHECK_PORTS_$(2))' VIEW_WORK=$(VIEW_WORK) \
-  PORT_DELAYS='max$(if $(filter $(2)_$(3),$(MODEL_CHECK_HOLD_VIEWS)), min)' \
-  MODE_SDC=constraints/fvp_$(2).sdc VIEW_SDC=$(FINAL_DIR)/fvp_$(2)_$(3).sdc VIEW_SPEF=$(FINAL_DIR)/fvp_$(3).spef \
-  BLOCK_LEF=$(FINAL_DIR)/fvp.lef BLOCK_NETLIST=$(FINAL_DIR)/fvp.v MODEL_LIB=$(MODEL_LIB_DIR)/fvp_$(2)_$(3).lib
+  PORT_DELAYS='max min' MODE_SDC=constraints/fvp_$(2).sdc VIEW_SDC=$(FINAL_DIR)/$(4)_$(2)_$(3).sdc \
+  VIEW_SPEF=$(FINAL_DIR)/fvp_$(3).spef BLOCK_LEF=$(FINAL_DIR)/fvp.lef BLOCK_NETLIST=$(FINAL_DIR)/fvp.v \
+  MODEL_LIB=$(MODEL_LIB_DIR)/fvp_$(2)_$(3).lib
 
-# $(call port_timing_rules,MODE,CORNER)
+# $(call port_timing_rules,GRADE,MODE,CORNER)
 define port_timing_rules
-$(VIEW_WORK)/ports_block_$(1)_$(2).tsv: $(FINAL_DIR)/fvp_$(2).spef $(FINAL_DIR)/fvp_$(1)_$(2).sdc flow/port_timing.tcl \
-    flow/view_session.tcl $(TIMING_SCRIPTS)
-	export $(call PORT_TIMING_ENV,block,$(1),$(2)) PORT_TIMING=$$@ && \
-	  $$(call view_run,$(PNR),flow/port_timing.tcl,$(VIEW_WORK)/ports_block_$(1)_$(2).log)
-$(MODEL_CHECK_DIR)/ports_model_$(1)_$(2).tsv: $(MODEL_LIB_DIR)/fvp_$(1)_$(2).lib $(FINAL_DIR)/fvp_$(1)_$(2).sdc \
-    $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v flow/port_timing.tcl $(TIMING_SCRIPTS)
-	mkdir -p $(MODEL_CHECK_DIR) && export $(call PORT_TIMING_ENV,model,$(1),$(2)) PORT_TIMING=$$@ \
-	  TOP_NETLIST=$(MODEL_CHECK_DIR)/fvp_top_$(1)_$(2).v TOP_SDC=$(MODEL_CHECK_DIR)/fvp_top_$(1)_$(2).sdc && \
-	  $$(call view_run,$(OPENROAD),flow/port_timing.tcl,$(MODEL_CHECK_DIR)/ports_model_$(1)_$(2).log)
+$(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).tsv $(MODEL_CHECK_DIR)/ports_model_$(1)_$(2)_$(3).tsv: \
+  private CORE_PERIOD_PS = $(GRADE_PERIOD_$(1))
+$(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).tsv: $(FINAL_DIR)/fvp_$(3).spef $(FINAL_DIR)/$(GRADE_NAME_$(1))_$(2)_$(3).sdc \
+    flow/port_timing.tcl flow/view_session.tcl $(TIMING_SCRIPTS)
+	export $(call PORT_TIMING_ENV,block,$(2),$(3),$(GRADE_NAME_$(1))) PORT_TIMING=$$@ && \
+	  $$(call view_run,$(PNR),flow/port_timing.tcl,$(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).log)
+$(MODEL_CHECK_DIR)/ports_model_$(1)_$(2)_$(3).tsv: $(MODEL_LIB_DIR)/fvp_$(2)_$(3).lib \
+    $(FINAL_DIR)/$(GRADE_NAME_$(1))_$(2)_$(3).sdc $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v flow/port_timing.tcl $(TIMING_SCRIPTS)
+	mkdir -p $(MODEL_CHECK_DIR) && export $(call PORT_TIMING_ENV,model,$(2),$(3),$(GRADE_NAME_$(1))) PORT_TIMING=$$@ \
+	  TOP_NETLIST=$(MODEL_CHECK_DIR)/fvp_top_$(1)_$(2)_$(3).v TOP_SDC=$(MODEL_CHECK_DIR)/fvp_top_$(1)_$(2)_$(3).sdc && \
+	  $$(call view_run,$(OPENROAD),flow/port_timing.tcl,$(MODEL_CHECK_DIR)/ports_model_$(1)_$(2)_$(3).log)
 endef
-$(foreach view,$(MODEL_VIEWS),$(eval $(call port_timing_rules,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))
+$(foreach grade,$(GRADES),$(foreach view,$(MODEL_VIEWS),\
+  $(eval $(call port_timing_rules,$(grade),$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view)))))))
+MODEL_CHECKS = $(foreach grade,$(GRADES),$(addprefix $(grade)_,$(MODEL_VIEWS)))
 
-timing-model-check: $(foreach view,$(MODEL_VIEWS),$(VIEW_WORK)/ports_block_$(view).tsv \
-    $(MODEL_CHECK_DIR)/ports_model_$(view).tsv)
-	@status=0; for view in $(MODEL_VIEWS); do \
-	  $(PYTHON) scripts/compare_port_timing.py --block $(VIEW_WORK)/ports_block_$$view.tsv \
-	    --model $(MODEL_CHECK_DIR)/ports_model_$$view.tsv --label "$$view" --config $(CROSSING_CONFIG) \
-	    --share $(MODEL_CHECK_SHARE) --min-output-share $(MODEL_CHECK_MIN_OUTPUT_SHARE) \
-	    --table $(MODEL_CHECK_DIR)/ports_$$view.txt || status=1; \
+timing-model-check: $(foreach check,$(MODEL_CHECKS),$(VIEW_WORK)/ports_block_$(check).tsv \
+    $(MODEL_CHECK_DIR)/ports_model_$(check).tsv)
+	@status=0; for check in $(MODEL_CHECKS); do \
+	  $(PYTHON) scripts/compare_port_timing.py --block $(VIEW_WORK)/ports_block_$$check.tsv \
+	    --model $(MODEL_CHECK_DIR)/ports_model_$$check.tsv --label "$$check" --config $(CROSSING_CONFIG) \
+	    --share $(MODEL_CHECK_SHARE) --table $(MODEL_CHECK_DIR)/ports_$$check.txt || status=1; \
 	done; exit $$status
 
 # layout stream
