@@ -106,6 +106,20 @@ def short_pixel(x, y, plane):
     return luma, random_bits(COLOR, x, y, plane) & 0xFFFF
 
 
+# deep case: one surface tilted across the strip, so that every plane of the stack is
+# the peak of some pixels
+DEEP_PLANES = 17
+
+
+def deep_pixel(x, y, plane):
+    color = random_bits(COLOR, x, y, plane) & 0xFFFF
+    noise = signed(NOISE, x, y, plane, 1)
+    height = 16 * (DEEP_PLANES - 1) * x // (model.COLUMNS - 1) + y % 4
+    texture = signed(TEXTURE, x, y, 0, 90)
+    luma = 128 + texture * gain(abs(16 * plane - height), 512) // 256 + noise
+    return min(max(luma, 0), 255), color
+
+
 def make_frames(pixel, planes, strips):
     frames = []
     for s in range(strips):
@@ -177,6 +191,11 @@ def main():
     # offset changes the height
     write_case("workload", workload_pixel, 6, 2, 0x9E37)
     write_case("short", short_pixel, 1, 2, 0xFFFF)
+
+    # Peak planes 0 to 16 set plane bits 3 and 4, which the workload never reaches. Of all
+    # steps from 0x8000 up, only 0xB777 makes the plane product carry out of every bit from
+    # 5 to 19 at some plane of this stack. The testbench holds at most 21 frames.
+    write_case("deep", deep_pixel, DEEP_PLANES, 1, 0xB777)
     return 0
 
 
