@@ -20,6 +20,14 @@ model = ["tb/models/fakeram7_256x256.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# The bench already holds twelve runs, the most that sign-off takes, so the deep case runs as
+# a bench of its own. It counts for coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "fvp_tb"
+files = ["tb/fvp_tb_axis_checker.sv", "tb/fvp_tb_ahb_checker.sv", "tb/fvp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +case=deep"]
+
 # scan added by the layout
 [[inserted]]
 hold = { scan_en = 0 }
