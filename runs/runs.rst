@@ -270,6 +270,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - n/a
      - 54.4%
      - r25-trial-timing.rst
+   * - r26
+     - 65d8546
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r26-mutants.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
