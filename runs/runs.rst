@@ -280,6 +280,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - n/a
      - 54.4%
      - r26-views-ocv.rst
+   * - r27
+     - 65d8546
+     - mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r27-mutants.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
