@@ -7,8 +7,8 @@ Each row gives a case that fails under the plan as it stood, its severity,
 the change made (or why none was made), and the bench or flow run that
 shows the case now passes. Rows DR-1 to DR-11 come from the first review
 of the architecture, rows R2-1 to R2-5 from a second reading of the plan,
-R3-1 from writing the interface specification, and DR-12 to DR-14 from the
-plan of release 1.1.
+R3-1 from writing the interface specification, DR-12 to DR-14 from the
+plan of release 1.1, and DR-15 to DR-18 from the plan of release 1.2.
 Severity is blocking (wrong results in normal use), serious (wrong results
 or a lost transfer in a legal corner case, or an unmet target) or minor (a
 budget or estimate wrong without a functional effect).
@@ -228,3 +228,57 @@ budget or estimate wrong without a functional effect).
        which may add cells.
      - sign-off's structure check of the release 1.1 netlist and the cell
        count by class in run r22
+   * - DR-15
+     - blocking
+     - At 0.832 ns no layout meets both checks on ``rst_core_n`` to
+       ``res_tvalid``: the bound (40% of the period in, 550 ps out, one
+       period) leaves at most 282 ps, while hold against the registers'
+       mean arrival at SS asks about 298 ps. The synchronizer's output also
+       crosses 185 um from the south band to the east pin (338 ps in
+       release 1.1) against 252 ps.
+     - In func and bist, ``rst_core_n`` is an asynchronous input with its
+       bound and no hold check, because its fall reaches the ports
+       asynchronously as specified and its rise only through the
+       synchronizer. Each stream port's reset AND takes its term from a
+       reset stage beside its pins (``fvp_port_reset``), cleared by the pin
+       and released from the synchronizer one edge later.
+     - sign-off of both grades in run r28 (output setup and hold of
+       ``res_tvalid`` and ``pix_tready`` in func and bist at SS and FF);
+       bench runs test=resets (ports low from the pin's fall) at 1.0 and
+       0.832 ns
+   * - DR-16
+     - serious
+     - A second configuration that changes only the SDC period runs the
+       bench, the gate-level runs, the workload power and the drop at
+       ``design.json``'s 1.0 ns, so the grade's power and drop would be
+       judged about 6 mW low. A 0.833 ns clock can't be simulated at the
+       bench's 1 ps precision, and the collision run then fails.
+     - The grade's period is 0.832 ns, and ``signoff/fvp_1g2.toml`` has its
+       own design file, ``design_1g2.json``, with ``clk_core`` at 0.832 ns,
+       so that every function, power and drop check of the grade runs at
+       its period.
+     - the ``fvp_1g2`` sign-off run in run r28: bench (collision run
+       included), gate-level runs, power and drop at 0.832 ns
+   * - DR-17
+     - minor
+     - Repairing setup under the func and bist constraints holds the
+       BIST-active registers constant, so the 4-cycle collar paths and the
+       1-cycle paths to the macro clock-gate enables are no longer timed at
+       speed (sign-off times them only in shift, at 10 ns).
+     - The layout times a fourth mode, settle, with ``test_mode`` and
+       ``scan_en`` at 0 and BIST-active free, and its own multicycle
+       constraints, at 0.832 ns, and repairs it with the other modes.
+     - closing record of run r28 (worst slack of the BIST-active paths at
+       SS and hold at FF)
+   * - DR-18
+     - serious
+     - The plan's budget gave the state read 510 of 803 ps, but run r18
+       measured +199 ps at those registers at 1.0 GHz, so about +31 ps
+       would remain at 0.832 ns. Moving the macro clock pins later into the
+       registers' spread would take most of that.
+     - The budget is corrected. The macro pin arrival is chosen from the
+       read slack (launch at the macro) and the write, address and enable
+       slack (capture at the macro), with the macro input hold at FF, and
+       the tree stage gives its reason.
+     - closing record of run r28 (macro pin arrival, worst read and write
+       slack at SS, macro input hold at FF)
