@@ -34,6 +34,20 @@ def derates(sdc):
     return max(found["late"]), min(found["early"])
 
 
+def min_periods(path):
+    """Minimum period of each clock in ps, from the view session."""
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3:
+                raise SystemExit(f"FAIL {path}: not a clock line: {line!r}")
+            figures[fields[0]] = float(fields[1])
+    if not figures:
+        raise SystemExit(f"FAIL {path}: no clocks")
+    return figures
+
+
 def group_end(text, start):
     depth = 0
     for end in range(text.index("{", start), len(text)):
@@ -50,11 +64,14 @@ def main():
     parser.add_argument("--output", required=True, help="view with the derated delay tables")
     parser.add_argument("--early-note", required=True,
                         help="the writer's note, in the view, that the early times stand apart")
+    parser.add_argument("--periods", required=True, help="minimum period of each clock from the view session")
     parser.add_argument("--guard", type=float, default=0.0,
                         help="ps added to late delays and to setup and hold, taken off early delays")
     arguments = parser.parse_args()
 
     late, early = derates(arguments.sdc)
+    periods = min_periods(arguments.periods)
+    replaced = {}
     factors = {"late": late, "early": early, "check": 1.0, "late tree": late, "early tree": early}
     guards = {"late": arguments.guard, "early": -arguments.guard, "check": arguments.guard,
               "late tree": 0.0, "early tree": 0.0}
@@ -85,6 +102,17 @@ def main():
         elif CHECK_TYPES.fullmatch(kind):
             side = "check"
             tables = CHECK_TABLES
+        elif kind == "minimum_period":
+            clock = re.search(r'related_pin\s*:\s*"([^"]+)"', body)
+            clock = clock.group(1) if clock else ""
+            if clock not in periods:
+                raise SystemExit(f"FAIL {arguments.periods}: no minimum period for {clock or 'a clock pin'}")
+            written = [float(number) for table in CHECK_TABLES.findall(body) for number in NUMBER.findall(table[1])]
+            replaced[clock] = (written, periods[clock])
+            pieces.append(text[position:match.start()])
+            pieces.append(CHECK_TABLES.sub(lambda table: f'{table.group(1)}"{periods[clock]:.2f}"{table.group(3)}', body))
+            position = end + 1
+            continue
         else:
             continue
         pin = text.rfind('pin("', 0, match.start())
@@ -113,14 +141,20 @@ def main():
                          f"group, first {single[0][1]} to {single[0][0]} ({single[0][2]})")
     if not counts["late"] or not counts["early"]:
         raise SystemExit(f"FAIL {arguments.input}: no delay tables")
+    missing = sorted(set(periods) - set(replaced))
+    if missing:
+        raise SystemExit(f"FAIL {arguments.input}: no minimum_period arc on {' '.join(missing)}")
 
     note = (f"  /* Delays and clock tree paths scaled by the block's on-chip variation, late {late:g} and "
             f"early {early:g}, and {arguments.guard:g} ps more on late delays, setup and hold, less on early "
-            "delays; flow/derate_view.py. */\n")
+            "delays, and minimum periods from the block's own paths; flow/derate_view.py. */\n")
     header = text.index("{") + 1
     header = text.index("\n", header) + 1
     with open(arguments.output, "w") as handle:
         handle.write(text[:header] + note + text[header:])
+    for clock, (written, figure) in sorted(replaced.items()):
+        print(f"{arguments.output}: minimum period of {clock} {figure:.2f} ps, written as "
+              f"{' '.join(f'{value:.2f}' for value in sorted(set(written)))} ps")
     print(f"{arguments.output}: {counts['late']} late delay tables scaled by {late:g}, {counts['early']} early "
           f"by {early:g}, {counts['check']} check tables, {len(late_pins)} delay arcs, guard {arguments.guard:g} ps")
     return 0

@@ -132,11 +132,11 @@ $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256: $(LAYOUT_DIR)/7_eco.odb $(VIEW_WORK)/$(MO
 	  $(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc $(FINISH_HOOK),$(1) $(2) $(VIEW_GUARD_PS))
 $(FINAL_DIR)/fvp_$(1)_$(2).lib: $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256
 	export $(FINISH_ENV) MODE=$(1) CORNER=$(2) MODEL_SDC=$(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc \
-	  MODEL_LIB=$(VIEW_WORK)/fvp_$(1)_$(2)_written.lib && \
+	  MODEL_LIB=$(VIEW_WORK)/fvp_$(1)_$(2)_written.lib MODEL_PERIODS=$(VIEW_WORK)/fvp_$(1)_$(2)_periods.tsv && \
 	  $$(call view_run,$(PNR),flow/finish.tcl,$(VIEW_WORK)/views_$(1)_$(2).log)
 	$(PYTHON) flow/derate_view.py --sdc $(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc \
 	  --input $(VIEW_WORK)/fvp_$(1)_$(2)_written.lib --early-note '$(VIEW_EARLY_NOTE)' \
-	  --guard $(VIEW_GUARD_PS) --output $$@
+	  --periods $(VIEW_WORK)/fvp_$(1)_$(2)_periods.tsv --guard $(VIEW_GUARD_PS) --output $$@
 .PRECIOUS: $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256 $(FINAL_DIR)/fvp_$(1)_$(2).lib
 endef
 $(foreach view,$(MODEL_VIEWS),$(eval $(call model_view,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))
@@ -171,7 +171,8 @@ $(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).tsv $(MODEL_CHECK_DIR)/ports_model_$(1)_
   private CORE_PERIOD_PS = $(GRADE_PERIOD_$(1))
 $(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).tsv: $(FINAL_DIR)/fvp_$(3).spef $(FINAL_DIR)/$(GRADE_NAME_$(1))_$(2)_$(3).sdc \
     flow/port_timing.tcl flow/view_session.tcl $(TIMING_SCRIPTS)
-	export $(call PORT_TIMING_ENV,block,$(2),$(3),$(GRADE_NAME_$(1))) PORT_TIMING=$$@ && \
+	export $(call PORT_TIMING_ENV,block,$(2),$(3),$(GRADE_NAME_$(1))) PORT_TIMING=$$@ \
+	  MIN_PERIODS=$(VIEW_WORK)/periods_block_$(1)_$(2)_$(3).tsv && \
 	  $$(call view_run,$(PNR),flow/port_timing.tcl,$(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).log)
 $(MODEL_CHECK_DIR)/ports_model_$(1)_$(2)_$(3).tsv: $(MODEL_LIB_DIR)/fvp_$(2)_$(3).lib \
     $(FINAL_DIR)/$(GRADE_NAME_$(1))_$(2)_$(3).sdc $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v flow/port_timing.tcl $(TIMING_SCRIPTS)
@@ -183,13 +184,24 @@ $(foreach grade,$(GRADES),$(foreach view,$(MODEL_VIEWS),\
   $(eval $(call port_timing_rules,$(grade),$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view)))))))
 MODEL_CHECKS = $(foreach grade,$(GRADES),$(addprefix $(grade)_,$(MODEL_VIEWS)))
 
+# The minimum period of each clock in a view must be the block's own at each grade, which the
+# block side of the check finds with the grade's constraints, and at SS no longer than the grade's
+# clk_core period, so that a top at either grade reads no period violation at the clock pin.
+MIN_PERIOD_TOLERANCE_PS = 1
+PERIOD_LIMIT_VIEWS = func_SS
+# $(call period_check,GRADE,VIEW)
+period_check = $(PYTHON) scripts/check_min_period.py --view $(MODEL_LIB_DIR)/fvp_$(2).lib \
+  --block $(VIEW_WORK)/periods_block_$(1)_$(2).tsv --label $(1)_$(2) --tolerance $(MIN_PERIOD_TOLERANCE_PS) \
+  $(if $(filter $(2),$(PERIOD_LIMIT_VIEWS)),--limit clk_core=$(GRADE_PERIOD_$(1))) || status=1;
+
 timing-model-check: $(foreach check,$(MODEL_CHECKS),$(VIEW_WORK)/ports_block_$(check).tsv \
     $(MODEL_CHECK_DIR)/ports_model_$(check).tsv)
 	@status=0; for check in $(MODEL_CHECKS); do \
 	  $(PYTHON) scripts/compare_port_timing.py --block $(VIEW_WORK)/ports_block_$$check.tsv \
 	    --model $(MODEL_CHECK_DIR)/ports_model_$$check.tsv --label "$$check" --config $(CROSSING_CONFIG) \
 	    --share $(MODEL_CHECK_SHARE) --table $(MODEL_CHECK_DIR)/ports_$$check.txt || status=1; \
-	done; exit $$status
+	done; $(foreach grade,$(GRADES),$(foreach view,$(MODEL_VIEWS),$(call period_check,$(grade),$(view)))) \
+	exit $$status
 
 # layout stream
 $(FINAL_DIR)/gds.sha256: $(LAYOUT_DIR)/7_eco.odb layout-force

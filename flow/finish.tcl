@@ -30,6 +30,11 @@ read_spef $spef
 write_timing_model -library_name fvp_${mode}_$corner -cell_name fvp $::env(MODEL_LIB)
 report_clock_slew $work_dir/fvp_${mode}_${corner}_clock_slew.rpt
 
+# minimum period by clock
+# The writer's own figure is not what the block needs on every clock (1,082 ps against 945 ps on
+# clk_core at SS in release 1.1), so the post-step puts this session's figure in its place.
+write_min_periods $::env(MODEL_PERIODS)
+
 # abstract and netlist, written once with the typical functional view
 # The netlist leaves out the taps, fillers and decap cells, which have no logic.
 if {$mode eq "func" && $corner eq "TT"} {

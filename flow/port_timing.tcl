@@ -73,6 +73,11 @@ if {$side eq "block"} {
   read_sdc $::env(TOP_SDC)
 }
 
+# the block's own minimum period by clock, at the grade's period
+if {$side eq "block"} {
+  write_min_periods $::env(MIN_PERIODS)
+}
+
 proc ps {seconds} {
   sta::time_sta_ui $seconds
 }
