@@ -409,6 +409,41 @@ slews and loads at which they were written, which read an arc up to
 at SS). So no max arc at the top reads under the
 block's late-derated figure, and no min arc over its early-derated one.
 
+Each clock pin has a ``minimum_period`` arc, which a top checks against
+the period of the clock that it brings to the pin. The figure is the
+block's own: the shortest period at which every path of that clock between
+the block's registers, latches and macros meets setup at the view's corner,
+with the block's derates, uncertainty and propagated tree, or the
+macros' ``min_period`` of 157 ps where that is longer. Port paths and
+crossings are not part of it, because the port arcs and the crossing bounds
+time them. ``make finish`` finds the figure in the session that writes the
+view and puts it in place of the writer's own, which can differ from it.
+No figure depends on the grade, since the period of every path less its
+slack stays the same when the period changes.
+
+.. list-table:: Minimum period of the clock pins (release 1.2 layout)
+   :header-rows: 1
+
+   * - View
+     - ``clk_core`` (ps)
+     - ``hclk`` (ps)
+   * - ``fvp_func_SS.lib``
+     - 788.49
+     - 836.61
+   * - ``fvp_func_TT.lib``
+     - 583.73
+     - 612.60
+   * - ``fvp_func_FF.lib``
+     - 536.92
+     - 487.32
+   * - ``fvp_shift_SS.lib``
+     - 1301.63
+     - 836.25
+
+A top at either grade reads no period violation at ``clk_core`` in
+``func``, since 788.49 ps lies under 832 ps. In ``shift`` both clocks run at
+10 ns, far above either figure.
+
 The top must time the block's ports with these views as they are: with
 propagated clocks, the clocks, port delays and loads of the SDC view of the
 same mode and corner, less the reference pins, which lie inside the block,
@@ -426,7 +461,10 @@ are compared from an ideal edge at the block's clock pin. The check fails
 where a setup or hold arc or a max clock to output reads under the block's
 own figure, or a min clock to output over it, by more than 0.01 ps, the
 rounding of the two reports. It also fails where an arc lies more than 5%
-of its path delays from the block's figure.
+of its path delays from the block's figure. It fails as well where a clock's
+``minimum_period`` in a view lies more than 1 ps from the block's own
+figure at either grade, or where the ``clk_core`` figure of
+``fvp_func_SS.lib`` exceeds the grade's period.
 
 Because the views leave out every exception given with ``-to``, the top
 times the crossings through them as ordinary checks. ``scan_in[0]`` feeds

@@ -101,8 +101,106 @@ Not checked
 * The views' ``minimum_period`` of ``clk_core`` is 1,082 ps at SS, 785 ps at TT and 634 ps at FF,
   above both grades' period at SS, where the sign-off finds setup met at 1.0 GHz. It was written
   so in release 1.1 too, and a top that checks the period at the block's clock pin will flag it.
-  Its cause was not traced.
+  Its cause was not traced. Section Minimum period below replaces the figure.
 * The clock tree paths of the views are scaled but not compared with the block.
 * The check does not exercise the tables' dependence on the clock slew, since both sides drive
   the clock ports ideally.
 * No whole sign-off ran, and ``make signoff`` was not run end to end.
+
+Minimum period
+==============
+
+A top that checks the period at the block's clock pins reads the ``minimum_period`` arc of each
+view. On release 1.1's layout the writer put 1,082.15 ps on ``clk_core`` in ``func`` at SS, where
+the block's worst path of that clock needs 944.65 ps (``report_clock_min_period`` and the paths
+between registers, latches and macros, in the same session). That path arrives at 1,125.09 ps
+with the launch tree in it, and its capture tree is 223.95 ps. The difference is exactly 137.50 ps
+and is neither the launch tree nor the capture tree, so the cause was not found. On release 1.2's
+layout the writer's figures agree with the block's to 0.45 ps in every view. The worst
+``clk_core`` path at SS arrives at 983.92 ps, with 254.71 ps of launch tree, and is captured
+through 218.44 ps of tree with 30.01 ps of reconvergence credit, 30 ps of uncertainty and 23.02 ps
+of setup, which is 788.49 ps, as the writer gave.
+
+The view session now finds each clock's figure itself (``write_min_periods`` in
+``flow/timing.tcl``) and ``flow/derate_view.py`` puts it in place of the writer's. The block side
+of the timing-model check finds it again with each grade's own constraints, and the check fails
+where a view is more than 1 ps from it, or where ``clk_core`` in ``fvp_func_SS.lib`` exceeds the
+grade's period.
+
+.. list-table:: Minimum period in ps, release 1.2 layout
+   :header-rows: 1
+
+   * - View
+     - Clock
+     - Writer
+     - Block at 1.0 GHz
+     - Block at 1.2 GHz
+     - View now
+   * - func SS
+     - ``clk_core``
+     - 788.49
+     - 788.49
+     - 788.49
+     - 788.49
+   * - func SS
+     - ``hclk``
+     - 836.70
+     - 836.61
+     - 836.61
+     - 836.61
+   * - func TT
+     - ``clk_core``
+     - 583.73
+     - 583.73
+     - 583.73
+     - 583.73
+   * - func TT
+     - ``hclk``
+     - 612.65
+     - 612.60
+     - 612.60
+     - 612.60
+   * - func FF
+     - ``clk_core``
+     - 536.92
+     - 536.92
+     - 536.92
+     - 536.92
+   * - func FF
+     - ``hclk``
+     - 487.35
+     - 487.32
+     - 487.32
+     - 487.32
+   * - shift SS
+     - ``clk_core``
+     - 1301.63
+     - 1301.63
+     - 1301.63
+     - 1301.63
+   * - shift SS
+     - ``hclk``
+     - 836.70
+     - 836.25
+     - 836.25
+     - 836.25
+
+The block's figures are equal at 832 and 1000 ps, so one set of views serves both grades::
+
+  PASS minimum period 1g2_func_SS: clk_core 788.49 ps (block 788.49, period 832 ps), hclk 836.61 ps (block 836.61)
+
+A ``func`` SS view with the ``clk_core`` period arc raised by 10% (``tests/cases/scale_liberty_arc.py``
+with ``minimum_period``) failed at both grades::
+
+  FAIL 1g0_func_SS clk_core: minimum period 867.34 ps in the view against the block's own 788.49 ps, off by +78.85 ps
+       (path u_sharpness.horizontal_carry[3][0]$_DFF_P_/QN to u_sharpness.sum[1][12]$_DFF_P_/D)
+  FAIL 1g2_func_SS clk_core: minimum period 867.34 ps in the view, over the grade's period 832 ps, so a top at that
+       period reads a violation
+  FAIL minimum period 1g2_func_SS: 1 of 2 clocks
+
+The figure takes every path as launched at a rising edge, which holds here because the only
+latches, the scan lockup latches, feed crossings. A top's own period check was not run on the
+views. The port part of the check failed on this layout before and after the change, on one
+port of every ``func`` view, which the 1 ps guard does not cover::
+
+  FAIL 1g0_func_FF ahb_hwdata[2]: setup 338.93 ps in the model, under the block's own 339.40 ps by 0.47 ps
