@@ -120,9 +120,9 @@ $(VIEW_WORK)/fvp_%_model.sdc: $(FINAL_DIR)/fvp_%.sdc
 # write the parasitics of their corner, and the typical one the abstract and the netlist
 # The writer derates the check arcs but not the delay arcs, so each view is written into the work
 # folder and its delay tables then scaled by the derates of its constraints. The guard covers the
-# interpolation of the tables at the top, which read an arc up to 0.78 ps better than the block's
-# own (the setup of scan_in[0] in shift at SS).
-VIEW_GUARD_PS = 1
+# interpolation of the tables at the top, which read an arc up to 1.47 ps better than the block's
+# own (the setup of ahb_hwdata[2] in func at FF on the release 1.2 layout).
+VIEW_GUARD_PS = 2
 MODEL_SDC_NAME = $(GRADE_NAME_$(MODEL_GRADE))
 # $(call model_view,MODE,CORNER)
 define model_view
