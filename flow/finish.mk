@@ -128,7 +128,7 @@ MODEL_SDC_NAME = $(GRADE_NAME_$(MODEL_GRADE))
 define model_view
 $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256 $(FINAL_DIR)/fvp_$(1)_$(2).lib: private CORE_PERIOD_PS = $(GRADE_PERIOD_$(MODEL_GRADE))
 $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256: $(LAYOUT_DIR)/7_eco.odb $(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc layout-force
-	@$$(call layout_stamp,$$@,flow/finish.tcl flow/derate_view.py $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb \
+	@$$(call layout_stamp,$$@,flow/finish.tcl flow/min_period.tcl flow/derate_view.py $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb \
 	  $(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc $(FINISH_HOOK),$(1) $(2) $(VIEW_GUARD_PS))
 $(FINAL_DIR)/fvp_$(1)_$(2).lib: $(VIEW_WORK)/fvp_$(1)_$(2)_lib.sha256
 	export $(FINISH_ENV) MODE=$(1) CORNER=$(2) MODEL_SDC=$(VIEW_WORK)/$(MODEL_SDC_NAME)_$(1)_$(2)_model.sdc \
@@ -170,7 +170,7 @@ define port_timing_rules
 $(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).tsv $(MODEL_CHECK_DIR)/ports_model_$(1)_$(2)_$(3).tsv: \
   private CORE_PERIOD_PS = $(GRADE_PERIOD_$(1))
 $(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).tsv: $(FINAL_DIR)/fvp_$(3).spef $(FINAL_DIR)/$(GRADE_NAME_$(1))_$(2)_$(3).sdc \
-    flow/port_timing.tcl flow/view_session.tcl $(TIMING_SCRIPTS)
+    flow/port_timing.tcl flow/min_period.tcl flow/view_session.tcl $(TIMING_SCRIPTS)
 	export $(call PORT_TIMING_ENV,block,$(2),$(3),$(GRADE_NAME_$(1))) PORT_TIMING=$$@ \
 	  MIN_PERIODS=$(VIEW_WORK)/periods_block_$(1)_$(2)_$(3).tsv && \
 	  $$(call view_run,$(PNR),flow/port_timing.tcl,$(VIEW_WORK)/ports_block_$(1)_$(2)_$(3).log)

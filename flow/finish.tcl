@@ -33,6 +33,7 @@ report_clock_slew $work_dir/fvp_${mode}_${corner}_clock_slew.rpt
 # minimum period by clock
 # The writer's own figure is not what the block needs on every clock (1,082 ps against 945 ps on
 # clk_core at SS in release 1.1), so the post-step puts this session's figure in its place.
+source [file join [file dirname [info script]] min_period.tcl]
 write_min_periods $::env(MODEL_PERIODS)
 
 # abstract and netlist, written once with the typical functional view

@@ -75,6 +75,7 @@ if {$side eq "block"} {
 
 # the block's own minimum period by clock, at the grade's period
 if {$side eq "block"} {
+  source [file join [file dirname [info script]] min_period.tcl]
   write_min_periods $::env(MIN_PERIODS)
 }
 
