@@ -206,8 +206,8 @@ divider in front of either clock pin.
 The arrival of each clock at the register clock pins, from the sign-off's
 timing at each corner with the BUFx4_ASAP7_75t_L driver of the SDC views,
 is given below. The layout is the same at both grades, so its tree is
-too. The release 1.1 figures are those of run r22, and the rows of
-release 1.2 are given by its closing run.
+too. The release 1.1 figures are those of run r22, and those of release
+1.2 come from its closing run r28.
 
 .. list-table:: Clock arrival at the registers (ps)
    :header-rows: 1
@@ -234,20 +234,20 @@ release 1.2 are given by its closing run.
      - 8.4
      - 95.9
      - 4.9
-   * - Release 1.2, ``clk_core``
-     -
-     -
-     -
-     -
-     -
-     -
-   * - Release 1.2, ``hclk``
-     -
-     -
-     -
-     -
-     -
-     -
+   * - Release 1.2 (run r28), ``clk_core``
+     - 258.6
+     - 25.6
+     - 194.6
+     - 28.7
+     - 158.6
+     - 29.9
+   * - Release 1.2 (run r28), ``hclk``
+     - 135.0
+     - 17.4
+     - 103.5
+     - 12.7
+     - 85.4
+     - 10.3
 
 
 Resets
@@ -535,7 +535,7 @@ grade. They are estimates, because most of the power is macro power from
 the SRAM models (their Liberty power plus the specification's 3.0 and 1.0
 mW for each 256x256 and 128x64 macro), and the drop rests on that power.
 The release 1.1 figures are those of run r22, where release 1.0 drew
-111.3 mW, and the rows of release 1.2 are given by its closing run.
+111.3 mW, and those of release 1.2 come from its closing run r28.
 
 .. list-table:: Workload power and static drop (estimates)
    :header-rows: 1
@@ -551,16 +551,16 @@ The release 1.1 figures are those of run r22, where release 1.0 drew
      - 50.8 mW
      - 1.1 W/mm\ :sup:`2`
      - 1.25% (8.8 mV)
-   * - Release 1.2, 1.0 GHz
-     -
-     -
-     -
-     -
-   * - Release 1.2, 1.2 GHz
-     -
-     -
-     -
-     -
+   * - Release 1.2 (run r28), 1.0 GHz
+     - 62.5 mW
+     - 50.9 mW
+     - 1.1 W/mm\ :sup:`2`
+     - 1.50% (10.5 mV)
+   * - Release 1.2 (run r28), 1.2 GHz
+     - 68.2 mW
+     - 54.2 mW
+     - 1.2 W/mm\ :sup:`2`
+     - 1.76% (12.3 mV)
 
 
 Keep-out

@@ -666,21 +666,26 @@ is driven by its own clock gate (section Clock gating). The tree builder
 takes the gate's clock pin for a register pin, early by the delay below it,
 and drives the macro through one buffer of its own. The tree stage takes
 that buffer out and grows the gate until the macro pin meets the 45 ps
-slew, so the macro pin lands no later than the registers at SS and FF and
+slew, so the macro pins land within the registers' spread at SS and
+within 1 ps of it at FF, and
 the macro inputs, with their 50 ps hold time, need little hold repair. Port budgets count from the mean
 arrival of the clock at the registers, so the skew bound also bounds the
 offset of each port register.
 
 The table gives the insertion delay of each tree in the routed layout with
 extracted parasitics, over the clock pins of its registers, in the func
-mode (run r22, release 1.1). The bist and shift modes give the same
-arrivals. The spread is the latest arrival less the earliest, and the
-latest ``hclk`` sink is the scan lockup latch. The 24 macro clock pins,
-read by the flow on its own extraction, arrive at 242.8 to 261.7 ps at SS
-and 145.9 to 164.5 ps at FF, no later than the registers and up to 17.7 ps
-before the earliest of them (run r22).
+mode (run r28, release 1.2). The bist and shift modes give the same
+arrivals, and so do both grades, which share the layout. The spread is the
+latest arrival less the earliest, and the latest ``hclk`` sink is the scan
+lockup latch. The 24 macro clock pins, read by the flow on its own
+extraction, arrive at 246.9 to 267.0 ps at SS, within the registers'
+spread, and at 155.8 to 175.9 ps at FF, one pin 1.0 ps after the latest
+register (run r28). The arrival is kept there because the reads, which
+launch at the macro pins, have the least margin (+150.9 ps at SS), against
++109.9 ps for the writes, addresses and enables that the macros capture
+and +15.0 ps of macro input hold at FF.
 
-.. list-table:: Clock insertion delay (run r22)
+.. list-table:: Clock insertion delay (run r28)
    :header-rows: 1
    :widths: 16 12 18 18 18 18
 
@@ -692,45 +697,44 @@ before the earliest of them (run r22).
      - Spread
    * - ``clk_core``
      - SS
-     - 6,641
-     - 273.2 ps
-     - 264.4 to 288.4 ps
-     - 24.0 ps
+     - 7,876
+     - 258.6 ps
+     - 247.3 to 272.9 ps
+     - 25.6 ps
    * - ``clk_core``
      - TT
-     - 6,641
-     - 204.2 ps
-     - 194.6 to 217.8 ps
-     - 23.3 ps
+     - 7,876
+     - 194.6 ps
+     - 184.8 to 213.5 ps
+     - 28.7 ps
    * - ``clk_core``
      - FF
-     - 6,641
-     - 165.7 ps
-     - 155.3 to 182.6 ps
-     - 27.3 ps
+     - 7,876
+     - 158.6 ps
+     - 149.0 to 178.9 ps
+     - 29.9 ps
    * - ``hclk``
      - SS
      - 258
-     - 157.6 ps
-     - 155.7 to 172.8 ps
-     - 17.2 ps
+     - 135.0 ps
+     - 130.0 to 147.4 ps
+     - 17.4 ps
    * - ``hclk``
      - TT
      - 258
-     - 118.6 ps
-     - 117.3 to 125.6 ps
-     - 8.4 ps
+     - 103.5 ps
+     - 99.0 to 111.7 ps
+     - 12.7 ps
    * - ``hclk``
      - FF
      - 258
-     - 95.9 ps
-     - 94.7 to 99.6 ps
-     - 4.9 ps
+     - 85.4 ps
+     - 81.2 to 91.5 ps
+     - 10.3 ps
 
 In the same run the largest offset of a port register from the mean
-arrival is 14.7 ps on ``clk_core`` and 4.8 ps on ``hclk`` at SS in the func
-mode (15.2 ps on ``clk_core`` in shift), and the worst slew at a register
-clock pin is 34.9 ps at TT.
+arrival is 11.9 ps on ``clk_core`` and 12.4 ps on ``hclk`` at SS in the
+func mode, and the worst slew at a register clock pin is 32.4 ps at TT.
 
 Clock gating
 ------------
@@ -1330,25 +1334,33 @@ above. The activity comes from a simulation without cell delays, so glitch
 power is not counted. Every figure but the standard cells' rests on the
 SRAM models and is an estimate.
 
-.. list-table:: Power and static drop at the typical corner (run r22)
+.. list-table:: Power and static drop at the typical corner (run r28)
    :header-rows: 1
-   :widths: 55 45
+   :widths: 46 27 27
 
    * - Figure
-     - Value
-   * - Standard cells (clock 1.9, sequential 4.3, combinational 5.2 mW)
-     - 11.4 mW
-   * - Eight 128x64 macros (Liberty 13.8 mW, estimate 8 x 1.0 mW)
-     - 21.8 mW, estimate
-   * - Eight 256x256 macros (Liberty 5.1 mW, estimate 8 x 3.0 mW)
-     - 29.1 mW, estimate
+     - 1.0 GHz
+     - 1.2 GHz
+   * - Standard cells (clock, sequential, combinational)
+     - 11.7 mW (1.8, 4.5, 5.4)
+     - 14.0 mW (2.1, 5.4, 6.4)
+   * - Eight 128x64 macros (Liberty, and the estimate of 8 x 1.0 mW)
+     - 21.8 mW (13.8 + 8.0), estimate
+     - 24.3 mW (16.3 + 8.0), estimate
+   * - Eight 256x256 macros (Liberty, and the estimate of 8 x 3.0 mW)
+     - 29.1 mW (5.1 + 24.0), estimate
+     - 29.9 mW (5.9 + 24.0), estimate
    * - Total
-     - 62.3 mW, estimate, 1.1 W/mm\ :sup:`2` over the die
+     - 62.5 mW, estimate, 1.1 W/mm\ :sup:`2` over the die
+     - 68.2 mW, estimate, 1.2 W/mm\ :sup:`2` over the die
    * - Worst drop on VDD
-     - 0.98% (6.9 mV), estimate, at (12.744, 149.04)
+     - 1.32% (9.2 mV), estimate, at (13.068, 146.34)
+     - 1.55% (10.9 mV), estimate, at (13.068, 146.34)
    * - Worst drop on VSS
-     - 1.25% (8.8 mV), estimate, at (12.609, 176.31)
+     - 1.50% (10.5 mV), estimate, at (12.609, 177.39)
+     - 1.76% (12.3 mV), estimate, at (12.609, 177.39)
 
+Release 1.1 drew 62.3 mW with a worst drop of 1.25% at 1.0 GHz (run r22).
 Release 1.0, whose macros were clocked on every cycle, drew 111.3 mW with a
 worst drop of 1.96% (run r18), because the macros' clock pins took 64.6 mW
 of Liberty power (run r21).
@@ -1443,10 +1455,11 @@ its typical-only model and are estimates.
      - T + 4 <= RESULT_DEPTH
 
 The read path's 180 um of wire exceeds the 150 um that the architecture
-allowed and still leaves 430 ps. As placed, the centre of the read
-registers lies up to about 130 um from a channel mouth (section Macro
-placement), more than the 96 um budgeted, and the worst setup slack at
-those registers is +199 ps at SS, an estimate (run r18). The macro's hold
+allowed and still leaves 262 ps at 0.832 ns. As placed, the centre of the
+read registers lies up to about 130 um from a channel mouth (section Macro
+placement), more than the 96 um budgeted. The worst setup slack of a path
+launched at a macro pin was +199 ps at SS at 1.0 ns (run r18), and is
++150.9 ps at 0.832 ns in release 1.2 (run r28), an estimate. The macro's hold
 time of 50 ps (plus 10%) at every corner calls for hold repair on the short
 paths from the collar to the macro, which the macro clock pins, no later
 than the registers, keep small. With a minimum input delay of 0, the hold check

@@ -290,6 +290,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - n/a
      - n/a
      - r27-mutants.rst
+   * - r28
+     - 31f368d
+     - sign-off of both grades (closing)
+     - +43.8
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 55.3%
+     - r28-closing.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
