@@ -28,6 +28,13 @@ files = ["tb/fvp_tb_axis_checker.sv", "tb/fvp_tb_ahb_checker.sv", "tb/fvp_tb.sv"
 timescale = "1ns/1ps"
 plusargs = ["+test=workload +case=deep"]
 
+# BIST pin starts swept over the cycles after an ABORT that leaves one word alone in the fit lanes
+[[extra_bench]]
+top = "fvp_idle_tb"
+files = ["tests/cases/fvp_idle_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=short"]
+
 # scan added by the layout
 [[inserted]]
 hold = { scan_en = 0 }
