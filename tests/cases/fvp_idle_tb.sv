@@ -28,8 +28,8 @@ module fvp_idle_tb;
 
   logic clk_core = 1'b0;
   logic hclk = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic hresetn = 1'b1;
 
   logic [95:0] pix_tdata = '0;
   logic pix_tvalid = 1'b0;
@@ -307,7 +307,11 @@ module fvp_idle_tb;
       end
     join_none
 
-    // resets, then the configuration once
+    // A falling edge clears the reset synchronizers before the first clock edge, so that the
+    // assertions behind them see no register from a random start.
+    #(0.1 * core_period);
+    rst_core_n = 1'b0;
+    hresetn = 1'b0;
     repeat (8) @(posedge hclk);
     rst_core_n = 1'b1;
     hresetn = 1'b1;
