@@ -300,6 +300,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 55.3%
      - r28-closing.rst
+   * - r29
+     - a4d7057
+     - release runs, clean rebuild
+     - +43.8
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 55.3%
+     - r29-release.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
