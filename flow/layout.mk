@@ -80,7 +80,6 @@ $(LAYOUT_DIR)/4_place.png: $(LAYOUT_DIR)/4_place.odb flow/picture.tcl
 layout-check: $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/5_cts.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(LAYOUT_DIR)/1_floorplan.def \
 	  --placed $(LAYOUT_DIR)/4_place.def --chains $(LAYOUT_DIR)/scan_chains.tsv \
-	  --platform $(PLATFORM_DIR) --settings flow/layout.mk --package rtl/fvp_pkg.sv \
-	  --outline-view $(PIN_VIEW)
+	  --platform $(PLATFORM_DIR) --settings flow/layout.mk --package rtl/fvp_pkg.sv
 
 layout-force:

@@ -138,7 +138,6 @@ class Checks:
     def __init__(self):
         self.passed = 0
         self.failed = 0
-        self.waived = 0
 
     def report(self, name, ok, detail):
         print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
@@ -147,37 +146,19 @@ class Checks:
         else:
             self.failed += 1
 
-    def waive(self, name, detail):
-        print("WAIVED %s: %s" % (name, detail))
-        self.waived += 1
 
-
-def read_outline(path):
-    with open(path) as view:
-        for line in view:
-            fields = line.strip().split(",")
-            if len(fields) == 10 and fields[2] == "outline":
-                return float(fields[8]), float(fields[9])
-    raise ValueError("%s has no outline row" % path)
-
-
-# The outline was sized for the starting utilization with release 1.0's netlist, and the pin order
-# view holds it for the top. A later netlist in that kept outline can't meet the figure, so the
-# item is waived, and printed as such, only while the die is exactly the view's outline.
-def check_utilization(checks, floorplan, masters, outline_view):
+# The starting utilization is judged on the die as it stands, the kept outline of the pin order
+# view included, against the target and its tolerance.
+def check_utilization(checks, floorplan, masters):
     die = floorplan["die"]
     area = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
                for c in floorplan["components"])
     width, height = die[2] - die[0], die[3] - die[1]
     utilization = 100.0 * area / (width * height)
-    detail = "%.2f%% of %.3f x %.3f um at the floorplan, target %.0f%%" % (
-        utilization, width, height, START_UTILIZATION)
-    kept_width, kept_height = read_outline(outline_view)
-    kept = abs(width - kept_width) < 0.001 and abs(height - kept_height) < 0.001
-    if abs(utilization - START_UTILIZATION) <= UTILIZATION_TOLERANCE or not kept:
-        checks.report("utilization", abs(utilization - START_UTILIZATION) <= UTILIZATION_TOLERANCE, detail)
-    else:
-        checks.waive("utilization", detail + "; the die is the kept outline of %s" % outline_view)
+    top = (START_UTILIZATION + UTILIZATION_TOLERANCE) / 100.0 * width * height - area
+    detail = "%.2f%% of %.3f x %.3f um at the floorplan, target %.0f +/- %.1f%%, margin to the top %.1f um2" % (
+        utilization, width, height, START_UTILIZATION, UTILIZATION_TOLERANCE, top)
+    checks.report("utilization", abs(utilization - START_UTILIZATION) <= UTILIZATION_TOLERANCE, detail)
     width, height = die[2] - die[0], die[3] - die[1]
     checks.report("aspect", abs(height / width - 1.5) < 0.02, "height / width %.3f, target 1.5"
                   % (height / width))
@@ -379,7 +360,6 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--package", required=True)
-    parser.add_argument("--outline-view", required=True, help="pin order view whose first row is the kept outline")
     args = parser.parse_args()
 
     checks = Checks()
@@ -388,7 +368,7 @@ def main():
         masters = read_lefs(lefs)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
-        check_utilization(checks, floorplan, masters, args.outline_view)
+        check_utilization(checks, floorplan, masters)
         check_keepout(checks, placed, masters)
         check_pins(checks, placed)
         check_macros(checks, placed, masters)
@@ -396,7 +376,7 @@ def main():
         check_layers(checks, placed, args.settings)
     except Exception as error:
         checks.report("inputs", False, "%s: %s" % (type(error).__name__, error))
-    print("%d passed, %d failed, %d waived" % (checks.passed, checks.failed, checks.waived))
+    print("%d passed, %d failed" % (checks.passed, checks.failed))
     return 1 if checks.failed else 0
 
 
