@@ -351,16 +351,22 @@ needs 11 bits before saturation. The product pos x Z_STEP is below
      - Height 0 for every pixel.
      - (none)
 
-The fit lane computes d64 as a restoring division of 32\|c - a\| by D,
-one quotient bit a stage, except that bit 0 shares the stage of bit 1.
-Bit 0 is found beside the step of bit 1 and not after it. With r the
-remainder before that step, bit 0 compares 4r with D where bit 1
-restores, and with 3 x D where it subtracts. The quotient's top bit (the value 32) needs no
-division step, because it is set only when \|c - a\| = D. The product
+The fit lane computes d64 as a restoring division of 32\|c - a\| by D.
+The quotient's top bit (the value 32) needs no division step, because it is
+set only when \|c - a\| = D. Bit 4 takes one step, bits 3 and 2 one radix-4
+step, and bits 1 and 0 another. With r the remainder before a radix-4 step,
+the high bit is 2r >= D, and the low bit compares 4r with D where the high
+bit is clear and with 3 x D where it is set, so that both come from
+subtractions that run side by side; the step of bits 3 and 2 also selects
+the new remainder, 4r less 0, 1, 2 or 3 times D. The product
 pos x Z_STEP is summed beside the division: first 64p x Z_STEP, which is
-reduced to a sum and a carry word in one stage and resolved in the next,
-then one radix-4 digit of the quotient a stage, added or subtracted by the
-sign of c - a. Each lane keeps its own copies of Z_STEP and 3 x Z_STEP.
+reduced to a sum and a carry word beside the curvature and resolved in the
+next stage, then one radix-4 digit of the quotient a stage, added or
+subtracted by the sign of c - a. Each lane keeps its own copies of Z_STEP
+and 3 x Z_STEP. The lane has four register stages; its last sum is
+registered by the result buffer's entry, which is the lane's output
+register. The color of the pixel does not pass through the lane (see
+Result buffer below).
 
 .. list-table:: Fit lane stages
    :header-rows: 1
@@ -369,26 +375,27 @@ sign of c - a. Each lane keeps its own copies of Z_STEP and 3 x Z_STEP.
    * - Stage
      - Work
    * - 1
-     - D, the sign and magnitude of c - a, the top quotient bit and the
-       edge plane test, from the old word register of the state update.
+     - D, the sign and magnitude of c - a, the top quotient bit, the edge
+       plane test and p x Z_STEP as a sum and a carry word, from the old
+       word register of the state update.
    * - 2
-     - Fit or not, quotient bit 4, p x Z_STEP as a sum and a carry word.
+     - Fit or not, quotient bit 4, 3 x D, the confidence, p x Z_STEP
+       resolved.
    * - 3
-     - Quotient bit 3, p x Z_STEP resolved.
+     - Quotient bits 3 and 2, the digit of bits 5 and 4 added.
    * - 4
-     - Quotient bit 2, 3 x D, the digit of bits 5 and 4 added.
-   * - 5
      - Quotient bits 1 and 0, the digit of bits 3 and 2 added.
-   * - 6
-     - The digit of bits 1 and 0 added, confidence, output register.
+   * - Entry
+     - The digit of bits 1 and 0 added and registered in the result
+       buffer's entry.
 
-The lane's copies of Z_STEP are loaded at each edge of the lane's gated
-clock and are not reset. Z_STEP changes only at START, when the lanes are
-empty, so the copy of Z_STEP is right from the cycle after a word enters
-the lane and the copy of 3 x Z_STEP from the cycle after that. Stage 2
-reads only the first, and the multiples are first read in stage 4.
-Assertions in the RTL check both copies wherever a stage reads them, and
-that Z_STEP holds while a word is in the lanes.
+The lane's copies of Z_STEP are loaded at each edge of the core clock, not
+the lane's gated clock, and are not reset. Z_STEP changes only at START,
+and the first word of a stack reaches the lanes many cycles later, so both
+copies are right while any word is in the lane; stage 1 reads the copy of
+Z_STEP from the lane's input on, and the multiples are first read for the
+stage-3 sum. Assertions in the RTL check both copies wherever a stage reads
+them, and that Z_STEP holds while a word is in the lanes.
 
 
 Sequencing
@@ -484,6 +491,19 @@ rows of a fit frame that reserve (and from column 254 of row 3 on, because
 of the register lag), ``pix_tready`` rises only while ``fit_room`` is high,
 and a drain token issues only while it is high.
 
+Result buffer. Each entry holds a result word of four pixels (height,
+color and confidence) with first and last. The color of a pixel is not
+carried through the fit lanes: when a word enters the lanes, its four
+colors are written from the old word register into the entry that its
+result will take, through the entry's color gate and a color pointer that
+steps with each word entering the lanes; height and confidence are written
+through the entry's other gate when the lanes are done. Words leave the
+lanes in the order in which they entered, one result each, so the color
+pointer leads the write pointer by the words in the lanes and meets it
+whenever the lanes are empty (an assertion in the RTL). The credit counts
+every word in the lanes and every stored result and stays within
+RESULT_DEPTH, so the entry that the color pointer names holds no result.
+
 Count of reservations in flight. A beat accepted at edge e is in the count
 after edge e + 1, and ``fit_room`` after that edge reflects it. The
 decision to raise ``pix_tready`` for the beat accepted at edge e + 3 is made
@@ -513,23 +533,23 @@ the fit frame and the drain without a stall when T + 4 <= RESULT_DEPTH.
    * - Read issued in the token's cycle, old word registered for the lanes
      - 2
      - e + 7
-   * - Fit lanes (7 with 2 or 3 lanes)
-     - 6
-     - e + 13
-   * - Result written into the buffer
+   * - Fit lanes, four register stages (5 with 2 or 3 lanes)
+     - 4
+     - e + 11
+   * - Last sum written into the result buffer's entry
      - 1
-     - e + 14
+     - e + 12
    * - Entry of the two-entry output buffer loaded
      - 1
-     - e + 15
+     - e + 13
    * - Handshake at ``res_*``, reservation released
      - 1
-     - e + 16
+     - e + 14
 
-The beat's result thus leaves 16 cycles after the beat, and its
-reservation is in the count from edge e + 1 to edge e + 16, so T = 15
-reservations are outstanding at one a cycle. T + 4 = 19 entries are
-needed, and the buffer has RESULT_DEPTH = 19 entries. The margin is
+The beat's result thus leaves 14 cycles after the beat, and its
+reservation is in the count from edge e + 1 to edge e + 14, so T = 13
+reservations are outstanding at one a cycle. T + 4 = 17 entries are
+needed, and the buffer has RESULT_DEPTH = 17 entries. The margin is
 therefore zero, and a stage added anywhere in the loop needs one more
 buffer entry.
 The two-entry output buffer adds no cycle to the loop. Its entries are
@@ -537,8 +557,8 @@ loaded from registered state alone, and an entry freed at an edge is
 loaded again at the next edge while the other entry is on the port, so a
 result passes from the result buffer to the port in one cycle, as it did
 through a single output register.
-With two lanes a fit token comes every other cycle and the lanes take 7
-cycles, so about 8 reservations are outstanding.
+With two lanes a fit token comes every other cycle and the lanes take 5
+cycles, so about 7 reservations are outstanding.
 
 With ``res_tready`` low the count stops falling, ``fit_room`` falls and
 ``pix_tready`` stays low in the reserving rows until results leave. No
@@ -589,15 +609,15 @@ Pipeline figures
    * - Wait after the flush for the last write-back
      - W
      - 8 cycles
-   * - Fit lane latency
+   * - Fit lane latency, to the result buffer's entry
      -
-     - 6 cycles (7 with 2 or 3 lanes)
+     - 4 cycles (5 with 2 or 3 lanes)
    * - Credit loop, reservation counted to released
      - T
-     - 15 cycles
+     - 13 cycles
    * - Result buffer depth
      - RESULT_DEPTH
-     - 19 entries
+     - 17 entries
    * - Reservation threshold of ``fit_room``
      -
      - 4
@@ -747,7 +767,8 @@ registers (input register, output register, AHB interface) stay on the
 ungated clock. Every gate's enable is ORed with its domain's
 reset, so gated registers see clock edges while reset is asserted.
 Synthesis adds register-level clock gates behind the unit gates, most of
-them in the result buffer, whose 17 entries would otherwise need a
+them in the result buffer, whose 17 entries (each with one gate for the
+color and one for the rest) would otherwise need a
 feedback mux on every bit. The scan stage connects their test enables to
 ``scan_en``.
 
@@ -1034,7 +1055,13 @@ Release 1.1 keeps this outline, which the top is built around, although
 its netlist (3,999.9 um\ :sup:`2` of standard cells with the macro clock
 gates) would give 191.430 um by the rule. Its floorplan reads the outline,
 and every pin, from release 1.0's pin order view
-(``views/fvp_pins_1.0.csv``), at 52.0% utilization.
+(``views/fvp_pins_1.0.csv``), at 52.0% utilization. Release 1.2 fills the
+same outline to 52.84% (4,450.7 um\ :sup:`2` of cells), above the band of
+52 +/- 0.5%, whose top leaves 4,264.4 um\ :sup:`2` for cells. Release 1.3
+takes the pixel's color out of the fit lanes and the lanes to four register
+stages with two result entries fewer (budget in run r30), and fills the
+outline to 52.33% at the floorplan. The floorplan check judges the item on
+the kept outline as on any other.
 
 Regions
 -------
@@ -1420,9 +1447,11 @@ its typical-only model and are estimates.
        collar mux 40, macro setup 50 ps + 10% = 55.
      - about 330 of 802 ps
    * - Fit lane stage
-     - One restoring quotient bit (an 11-bit subtract and mux), four
-       levels of carry-save adders, or one radix-4 digit multiple added to
-       a sum of up to 30 bits.
+     - One restoring quotient bit (an 11-bit subtract and mux), one
+       radix-4 divider step (three subtractions side by side and a
+       select), four levels of carry-save adders, or one radix-4 digit
+       multiple added to a sum of up to 30 bits; the last stage ends at the
+       17 result entries through a buffer tree.
      - about 600 ps of logic
    * - ``pix_*`` inputs
      - 400 ps outside, then wire to a register beside the pin and its
@@ -1525,7 +1554,11 @@ The RTL is frozen at commit adac2e2. Its synthesis has 6,898 flops, as the
 first synthesis, and sets the built outline of section Outline. A later
 change of the RTL needs a reason from a report, a review or a failing test.
 Release 1.1 changes the macro wrappers alone (commit 8dfae5e), for the
-macro clock power that run r21 measured.
+macro clock power that run r21 measured. Release 1.2 adds fit lane stages,
+result entries and the two-entry output buffer for the 1.2 GHz grade (run
+r25). Release 1.3 takes the pixel's color out of the fit lanes and the lane
+to four register stages, with two result entries fewer, for the area that
+run r30 measured.
 
 
 Estimates

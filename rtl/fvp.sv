@@ -126,7 +126,7 @@ module fvp
   logic         fit_first;
   logic         state_empty;
   logic         result_valid;
-  logic [159:0] result_data;
+  logic [95:0]  result_data;
   logic         result_last;
   logic         result_first;
   logic         lanes_empty;
@@ -477,6 +477,9 @@ module fvp
     .reset_pin_n(rst_core_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
+    .color_valid(fit_valid),
+    .color_data({fit_state[240 +: 16], fit_state[176 +: 16], fit_state[112 +: 16], fit_state[48 +: 16]}),
+    .lanes_empty(lanes_empty),
     .result_valid(result_valid),
     .result_data(result_data),
     .result_last(result_last),

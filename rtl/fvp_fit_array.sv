@@ -13,13 +13,13 @@ module fvp_fit_array
   input  logic [7:0]   planes_m1,
   input  logic [15:0]  z_step,
   output logic         result_valid,
-  output logic [159:0] result_data,
+  output logic [95:0]  result_data,
   output logic         result_last,
   output logic         result_first,
   output logic         lanes_empty
 );
 
-  localparam int LANE_LATENCY = 6;
+  localparam int LANE_LATENCY = 4;
   localparam int PASSES = (4 + LANES - 1) / LANES;
   localparam int DELAY = LANE_LATENCY + PASSES - 1;
 
@@ -57,9 +57,9 @@ module fvp_fit_array
 
   // lane inputs and outputs
   logic [LANES-1:0]    lane_valid_in;
-  logic [63:0]         lane_state_in [LANES];
+  logic [47:0]         lane_state_in [LANES];
   logic [LANES-1:0]    lane_valid_out;
-  logic [39:0]         lane_result [LANES];
+  logic [23:0]         lane_result [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     fvp_fit_lane u_fit_lane (
@@ -79,15 +79,15 @@ module fvp_fit_array
 
     for (genvar i = 0; i < LANES; i++) begin : g_pixel
       assign lane_valid_in[i] = fit_valid;
-      assign lane_state_in[i] = fit_state[64*i +: 64];
-      assign result_data[40*i +: 40] = lane_result[i];
+      assign lane_state_in[i] = fit_state[64*i +: 48];
+      assign result_data[24*i +: 24] = lane_result[i];
     end
 
   end else begin : g_two_passes
 
     // second-pass pixels and first-pass results each wait one cycle
     logic [64*(4-LANES)-1:0] pending_state;
-    logic [40*LANES-1:0]     gathered;
+    logic [24*LANES-1:0]     gathered;
 
     always_ff @(posedge gclk) begin
       pending_state <= fit_state[255:64*LANES];
@@ -96,19 +96,19 @@ module fvp_fit_array
     for (genvar i = 0; i < LANES; i++) begin : g_pass
       if (LANES + i < 4) begin : g_second
         assign lane_valid_in[i] = fit_valid | valid_delay[1];
-        assign lane_state_in[i] = valid_delay[1] ? pending_state[64*i +: 64] : fit_state[64*i +: 64];
-        assign result_data[40*(LANES+i) +: 40] = lane_result[i];
+        assign lane_state_in[i] = valid_delay[1] ? pending_state[64*i +: 48] : fit_state[64*i +: 48];
+        assign result_data[24*(LANES+i) +: 24] = lane_result[i];
       end else begin : g_first_only
         assign lane_valid_in[i] = fit_valid;
-        assign lane_state_in[i] = fit_state[64*i +: 64];
+        assign lane_state_in[i] = fit_state[64*i +: 48];
       end
 
       always_ff @(posedge gclk) begin
-        gathered[40*i +: 40] <= lane_result[i];
+        gathered[24*i +: 24] <= lane_result[i];
       end
     end
 
-    assign result_data[40*LANES-1:0] = gathered;
+    assign result_data[24*LANES-1:0] = gathered;
 
     // fit words arrive at most every other cycle with two passes
     assert property (@(posedge clk) disable iff (!rst_n) !(fit_valid && valid_delay[1]));

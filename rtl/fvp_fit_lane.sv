@@ -3,12 +3,15 @@ module fvp_fit_lane (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        valid_in,
-  input  logic [63:0] state_in,
+  input  logic [47:0] state_in,
   input  logic [7:0]  planes_m1,
   input  logic [15:0] z_step,
   output logic        valid_out,
-  output logic [39:0] result_out
+  output logic [23:0] result_out
 );
+
+  // The lane has four register stages. Its result is formed after the fourth, in the cycle in
+  // which valid_out is high, and the result buffer's entries are its output register.
 
   typedef struct packed {
     logic [23:0] carry;
@@ -43,12 +46,11 @@ module fvp_fit_lane (
   logic valid_2;
   logic valid_3;
   logic valid_4;
-  logic valid_5;
 
   // lane clock gate
   fvp_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(valid_in | valid_1 | valid_2 | valid_3 | valid_4 | valid_5 | valid_out | ~rst_n),
+    .enable(valid_in | valid_1 | valid_2 | valid_3 | valid_4 | ~rst_n),
     .test_enable(scan_en),
     .gclk(gclk)
   );
@@ -60,26 +62,21 @@ module fvp_fit_lane (
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
-      valid_5 <= 1'b0;
-      valid_out <= 1'b0;
     end else begin
       valid_1 <= valid_in;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
-      valid_5 <= valid_4;
-      valid_out <= valid_5;
     end
   end
 
-  // Local copies of z and 3z, loaded at every edge of the lane clock. z_step changes only at
-  // a start, when every lane is empty, so the first word of a stack finds z_local right one
-  // cycle after it enters (stage 2) and z_times_3 right two cycles after (stage 3). Stage 2
-  // reads only z_local, and the multiples are first read in stage 4.
+  // Local copies of z and 3z on the lane's ungated clock. z_step changes only at a start, and
+  // the first word of a stack enters the lanes many cycles later, so both copies are right
+  // whenever a word is in the lane; the plane product reads z_local from the lane input on.
   logic [15:0] z_local;
   logic [17:0] z_times_3;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     z_local <= z_step;
     z_times_3 <= {1'b0, z_local, 1'b0} + {2'b00, z_local};
   end
@@ -89,15 +86,13 @@ module fvp_fit_lane (
   logic [9:0]  below;
   logic [9:0]  above;
   logic [7:0]  plane;
-  logic [15:0] color;
   logic [9:0]  unused_last;
 
   assign peak = state_in[9:0];
   assign below = state_in[19:10];
   assign above = state_in[29:20];
-  assign plane = state_in[47:40];
-  assign color = state_in[63:48];
   assign unused_last = state_in[39:30];
+  assign plane = state_in[47:40];
 
   // curvature, offset magnitude and sign
   logic signed [11:0] curvature;
@@ -115,32 +110,9 @@ module fvp_fit_lane (
   // exactly when they are equal, which for a valid state means the near neighbour equals the peak
   assign top_bit = negative ? (below == peak) : (above == peak);
 
-  // stage 1
-  logic signed [11:0] curvature_1;
-  logic               negative_1;
-  logic        [9:0]  magnitude_1;
-  logic               top_bit_1;
-  logic               edge_plane_1;
-  logic        [7:0]  plane_1;
-  logic        [15:0] color_1;
-
-  always_ff @(posedge gclk) begin
-    curvature_1 <= curvature;
-    negative_1 <= negative;
-    magnitude_1 <= magnitude;
-    top_bit_1 <= top_bit;
-    edge_plane_1 <= edge_plane;
-    plane_1 <= plane;
-    color_1 <= color;
-  end
-
-  // Fit or not, quotient bit 4, and the plane times z in carry-save form. The height
-  // (64p +- q) z is summed from the plane term and then from the quotient digits as they
-  // appear, two bits a digit, with the top bit and bit 4 as the first digit.
-  logic        active;
-  logic [10:0] remainder_init;
-  logic        quotient_4;
-  logic [10:0] rest_4;
+  // The height (64p +- q) z is summed from the plane term and then from the quotient digits as
+  // they appear, two bits a digit, with the top bit and bit 4 as the first digit. The plane term
+  // is reduced to a sum and a carry word beside the curvature.
   logic [23:0] plane_term [8];
   carry_save_t plane_a;
   carry_save_t plane_b;
@@ -149,12 +121,8 @@ module fvp_fit_lane (
   carry_save_t plane_e;
   carry_save_t plane_product;
 
-  assign active = !(edge_plane_1 || (curvature_1 <= 12'sd0));
-  assign remainder_init = top_bit_1 ? 11'd0 : {1'b0, magnitude_1};
-  assign {quotient_4, rest_4} = divide_step(remainder_init, curvature_1[10:0]);
-
   for (genvar i = 0; i < 8; i++) begin : g_plane_term
-    assign plane_term[i] = {8'd0, z_local & {16{plane_1[i]}}} << i;
+    assign plane_term[i] = {8'd0, z_local & {16{plane[i]}}} << i;
   end
 
   assign plane_a = compress(plane_term[0], plane_term[1], plane_term[2]);
@@ -164,83 +132,110 @@ module fvp_fit_lane (
   assign plane_e = compress(plane_c.sum, plane_c.carry, plane_d.sum);
   assign plane_product = compress(plane_e.sum, plane_e.carry, plane_d.carry);
 
+  // stage 1
+  logic signed [11:0] curvature_1;
+  logic               negative_1;
+  logic        [9:0]  magnitude_1;
+  logic               top_bit_1;
+  logic               edge_plane_1;
+  logic        [23:0] plane_sum_1;
+  logic        [23:1] plane_carry_1;
+
+  always_ff @(posedge gclk) begin
+    curvature_1 <= curvature;
+    negative_1 <= negative;
+    magnitude_1 <= magnitude;
+    top_bit_1 <= top_bit;
+    edge_plane_1 <= edge_plane;
+    plane_sum_1 <= plane_product.sum;
+    plane_carry_1 <= plane_product.carry[23:1];
+  end
+
+  // fit or not, quotient bit 4, 3 x D and the confidence, plane product resolved
+  logic        active;
+  logic [10:0] remainder_init;
+  logic        quotient_4;
+  logic [10:0] rest_4;
+  logic [7:0]  confidence;
+
+  assign active = !(edge_plane_1 || (curvature_1 <= 12'sd0));
+  assign remainder_init = top_bit_1 ? 11'd0 : {1'b0, magnitude_1};
+  assign {quotient_4, rest_4} = divide_step(remainder_init, curvature_1[10:0]);
+  assign confidence = !active ? 8'd0 : ((curvature_1[10:8] != 3'd0) ? 8'd255 : curvature_1[7:0]);
+
   // stage 2
   logic [10:0] remainder_2;
   logic [10:0] divisor_2;
+  logic [12:0] divisor_times_3_2;
   logic [1:0]  high_digit_2;
   logic        negative_2;
   logic        active_2;
-  logic [23:0] plane_sum_2;
-  logic [23:1] plane_carry_2;
-  logic [15:0] color_2;
+  logic [7:0]  confidence_2;
+  logic [23:0] product_2;
 
   always_ff @(posedge gclk) begin
     remainder_2 <= rest_4;
     divisor_2 <= curvature_1[10:0];
+    divisor_times_3_2 <= {1'b0, curvature_1[10:0], 1'b0} + {2'b00, curvature_1[10:0]};
     high_digit_2 <= {top_bit_1, quotient_4};
     negative_2 <= negative_1;
     active_2 <= active;
-    plane_sum_2 <= plane_product.sum;
-    plane_carry_2 <= plane_product.carry[23:1];
-    color_2 <= color_1;
+    confidence_2 <= confidence;
+    product_2 <= plane_sum_1 + {plane_carry_1, 1'b0};
   end
 
-  // quotient bit 3, plane product resolved
+  // Quotient bits 3 and 2 in one step. With r the remainder and D the divisor, bit 3 is
+  // 2r >= D, and bit 2 is 4r >= D where bit 3 is clear and 4r >= 3D where it is set; the new
+  // remainder is 4r less 0, 1, 2 or 3 times D.
+  logic [12:0] four_r_2;
+  logic [13:0] less_d_2;
+  logic [13:0] less_3d_2;
+  logic [12:0] half_2;
   logic        quotient_3;
-  logic [10:0] rest_3;
+  logic        quotient_2;
+  logic [10:0] rest_2;
 
-  assign {quotient_3, rest_3} = divide_step(remainder_2, divisor_2);
+  assign four_r_2 = {remainder_2, 2'b00};
+  assign half_2 = {1'b0, remainder_2, 1'b0} - {2'b00, divisor_2};
+  assign less_d_2 = {1'b0, four_r_2} - {3'b000, divisor_2};
+  assign less_3d_2 = {1'b0, four_r_2} - {1'b0, divisor_times_3_2};
+  assign quotient_3 = !half_2[12];
+  assign quotient_2 = quotient_3 ? !less_3d_2[13] : !less_d_2[13];
+  always_comb begin
+    case ({quotient_3, quotient_2})
+      2'b00: rest_2 = four_r_2[10:0];
+      2'b01: rest_2 = less_d_2[10:0];
+      2'b10: rest_2 = {half_2[9:0], 1'b0};
+      default: rest_2 = less_3d_2[10:0];
+    endcase
+  end
+
+  // add the high digit
+  logic [25:0] high_term;
+  logic [25:0] high_sum;
+
+  assign high_term = {8'd0, digit_product(high_digit_2 & {2{active_2}}, z_local, z_times_3)};
+  assign high_sum = negative_2 ? {product_2, 2'b00} - high_term : {product_2, 2'b00} + high_term;
 
   // stage 3
   logic [10:0] remainder_3;
   logic [10:0] divisor_3;
-  logic [1:0]  high_digit_3;
-  logic        quotient_3_3;
+  logic [12:0] divisor_times_3_3;
+  logic [1:0]  middle_digit_3;
   logic        negative_3;
   logic        active_3;
-  logic [23:0] product_3;
-  logic [15:0] color_3;
+  logic [7:0]  confidence_3;
+  logic [25:0] sum_3;
 
   always_ff @(posedge gclk) begin
-    remainder_3 <= rest_3;
+    remainder_3 <= rest_2;
     divisor_3 <= divisor_2;
-    high_digit_3 <= high_digit_2;
-    quotient_3_3 <= quotient_3;
+    divisor_times_3_3 <= divisor_times_3_2;
+    middle_digit_3 <= {quotient_3, quotient_2};
     negative_3 <= negative_2;
     active_3 <= active_2;
-    product_3 <= plane_sum_2 + {plane_carry_2, 1'b0};
-    color_3 <= color_2;
-  end
-
-  // quotient bit 2, add the high digit
-  logic        quotient_2;
-  logic [10:0] rest_2;
-  logic [25:0] high_term;
-  logic [25:0] high_sum;
-
-  assign {quotient_2, rest_2} = divide_step(remainder_3, divisor_3);
-  assign high_term = {8'd0, digit_product(high_digit_3 & {2{active_3}}, z_local, z_times_3)};
-  assign high_sum = negative_3 ? {product_3, 2'b00} - high_term : {product_3, 2'b00} + high_term;
-
-  // stage 4
-  logic [10:0] remainder_4;
-  logic [10:0] divisor_4;
-  logic [12:0] divisor_times_3_4;
-  logic [1:0]  middle_digit_4;
-  logic        negative_4;
-  logic        active_4;
-  logic [25:0] sum_4;
-  logic [15:0] color_4;
-
-  always_ff @(posedge gclk) begin
-    remainder_4 <= rest_2;
-    divisor_4 <= divisor_3;
-    divisor_times_3_4 <= {1'b0, divisor_3, 1'b0} + {2'b00, divisor_3};
-    middle_digit_4 <= {quotient_3_3, quotient_2};
-    negative_4 <= negative_3;
-    active_4 <= active_3;
-    sum_4 <= high_sum;
-    color_4 <= color_3;
+    confidence_3 <= confidence_2;
+    sum_3 <= high_sum;
   end
 
   // Quotient bits 1 and 0, add the middle digit. Bit 0 is compared beside the step of bit 1
@@ -253,49 +248,44 @@ module fvp_fit_lane (
   logic [27:0] middle_term;
   logic [27:0] middle_sum;
 
-  assign {quotient_1, unused_rest} = divide_step(remainder_4, divisor_4);
-  assign restored_0 = {remainder_4[9:0], 2'b00} >= {1'b0, divisor_4};
-  assign subtracted_0 = {remainder_4, 2'b00} >= divisor_times_3_4;
+  assign {quotient_1, unused_rest} = divide_step(remainder_3, divisor_3);
+  assign restored_0 = {remainder_3[9:0], 2'b00} >= {1'b0, divisor_3};
+  assign subtracted_0 = {remainder_3, 2'b00} >= divisor_times_3_3;
   assign quotient_0 = quotient_1 ? subtracted_0 : restored_0;
-  assign middle_term = {10'd0, digit_product(middle_digit_4 & {2{active_4}}, z_local, z_times_3)};
-  assign middle_sum = negative_4 ? {sum_4, 2'b00} - middle_term : {sum_4, 2'b00} + middle_term;
+  assign middle_term = {10'd0, digit_product(middle_digit_3 & {2{active_3}}, z_local, z_times_3)};
+  assign middle_sum = negative_3 ? {sum_3, 2'b00} - middle_term : {sum_3, 2'b00} + middle_term;
 
-  // stage 5
-  logic [10:0] divisor_5;
-  logic [1:0]  low_digit_5;
-  logic        negative_5;
-  logic        active_5;
-  logic [27:0] sum_5;
-  logic [15:0] color_5;
+  // stage 4
+  logic [1:0]  low_digit_4;
+  logic        negative_4;
+  logic        active_4;
+  logic [7:0]  confidence_4;
+  logic [27:0] sum_4;
 
   always_ff @(posedge gclk) begin
-    divisor_5 <= divisor_4;
-    low_digit_5 <= {quotient_1, quotient_0};
-    negative_5 <= negative_4;
-    active_5 <= active_4;
-    sum_5 <= middle_sum;
-    color_5 <= color_4;
+    low_digit_4 <= {quotient_1, quotient_0};
+    negative_4 <= negative_3;
+    active_4 <= active_3;
+    confidence_4 <= confidence_3;
+    sum_4 <= middle_sum;
   end
 
-  // add the low digit, confidence from the divisor, which is the curvature of a fitted pixel
+  // add the low digit
   logic [29:0] low_term;
   logic [29:0] low_sum;
   logic [15:0] height;
   logic [13:0] unused_fraction;
-  logic [7:0]  confidence;
 
-  assign low_term = {12'd0, digit_product(low_digit_5 & {2{active_5}}, z_local, z_times_3)};
-  assign low_sum = negative_5 ? {sum_5, 2'b00} - low_term : {sum_5, 2'b00} + low_term;
+  assign low_term = {12'd0, digit_product(low_digit_4 & {2{active_4}}, z_local, z_times_3)};
+  assign low_sum = negative_4 ? {sum_4, 2'b00} - low_term : {sum_4, 2'b00} + low_term;
   assign {height, unused_fraction} = low_sum;
-  assign confidence = !active_5 ? 8'd0 : ((divisor_5[10:8] != 3'd0) ? 8'd255 : divisor_5[7:0]);
 
-  // stage 6, lane output
-  always_ff @(posedge gclk) begin
-    result_out <= {confidence, color_5, height};
-  end
+  // lane output, registered in the result buffer's entry
+  assign valid_out = valid_4;
+  assign result_out = {confidence_4, height};
 
   // the z copies are right wherever a stage reads them
-  assert property (@(posedge clk) disable iff (!rst_n) valid_1 |-> z_local == z_step);
-  assert property (@(posedge clk) disable iff (!rst_n) (valid_3 | valid_4 | valid_5) |-> z_times_3 == 18'(z_step * 3));
+  assert property (@(posedge clk) disable iff (!rst_n) valid_in |-> z_local == z_step);
+  assert property (@(posedge clk) disable iff (!rst_n) (valid_2 | valid_3 | valid_4) |-> z_times_3 == 18'(z_step * 3));
 
 endmodule

@@ -1,14 +1,17 @@
 module fvp_result_out #(
-  // 15 results in flight at one a cycle, plus the 4 that fit_room keeps free
-  parameter int DEPTH = 19
+  // 13 results in flight at one a cycle, plus the 4 that fit_room keeps free
+  parameter int DEPTH = 17
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         reset_pin_n,
   input  logic         test_mode,
   input  logic         scan_en,
+  input  logic         color_valid,
+  input  logic [63:0]  color_data,
+  input  logic         lanes_empty,
   input  logic         result_valid,
-  input  logic [159:0] result_data,
+  input  logic [95:0]  result_data,
   input  logic         result_last,
   input  logic         result_first,
   input  logic         fit_reserve,
@@ -30,21 +33,30 @@ module fvp_result_out #(
   // pointer and count clock gate
   fvp_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(result_valid | taken | ~rst_n),
+    .enable(color_valid | result_valid | taken | ~rst_n),
     .test_enable(scan_en),
     .gclk(gclk)
   );
 
-  // result buffer
+  // Result buffer. The color of a pixel does not pass through the fit lanes: it is written into
+  // the entry that the word's result will take when the word enters the lanes, and the height and
+  // confidence follow when the lanes are done. Words leave the lanes in the order in which they
+  // entered, one result each, so color_pointer leads write_pointer by the words in the lanes, and
+  // the credit keeps that entry free (credit, which counts the words in the lanes and every stored
+  // result, stays below DEPTH).
   logic [161:0]          entry [DEPTH];
   logic [DEPTH-1:0]      write_pointer;
+  logic [DEPTH-1:0]      color_pointer;
   logic [DEPTH-1:0]      read_pointer;
   logic [COUNT_BITS-1:0] stored;
 
-  // each entry on its own gate, loaded only when written
+  // Each entry on two gates, loaded only when written. An entry keeps the result word of four
+  // pixels of height (16), color (16) and confidence (8), and first and last above it.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic         entry_clock;
-    logic [161:0] entry_data;
+    logic         color_clock;
+    logic [97:0]  entry_data;
+    logic [63:0]  entry_color;
 
     fvp_clock_gate u_entry_gate (
       .clk(clk),
@@ -53,21 +65,39 @@ module fvp_result_out #(
       .gclk(entry_clock)
     );
 
+    fvp_clock_gate u_color_gate (
+      .clk(clk),
+      .enable((color_valid & color_pointer[i]) | ~rst_n),
+      .test_enable(scan_en),
+      .gclk(color_clock)
+    );
+
     always_ff @(posedge entry_clock) begin
       entry_data <= {result_first, result_last, result_data};
     end
 
-    assign entry[i] = entry_data;
+    always_ff @(posedge color_clock) begin
+      entry_color <= color_data;
+    end
+
+    for (genvar p = 0; p < 4; p++) begin : g_pixel
+      assign entry[i][40*p +: 40] = {entry_data[24*p+16 +: 8], entry_color[16*p +: 16], entry_data[24*p +: 16]};
+    end
+    assign entry[i][161:160] = entry_data[97:96];
   end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       write_pointer <= DEPTH'(1);
+      color_pointer <= DEPTH'(1);
       read_pointer <= DEPTH'(1);
       stored <= '0;
     end else begin
       if (result_valid) begin
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
+      end
+      if (color_valid) begin
+        color_pointer <= {color_pointer[DEPTH-2:0], color_pointer[DEPTH-1]};
       end
       if (taken) begin
         read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
@@ -214,6 +244,10 @@ module fvp_result_out #(
       fit_room <= room_next[{res_tready, fit_reserve}];
     end
   end
+
+  // the color pointer meets the write pointer whenever the lanes are empty; that the entry it
+  // writes is free follows from the credit bound below
+  assert property (@(posedge clk) disable iff (!rst_n) lanes_empty |-> color_pointer == write_pointer);
 
   // buffer and credit bounds
   assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && stored == COUNT_BITS'(DEPTH) && !taken));
