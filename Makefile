@@ -38,7 +38,7 @@ FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/fvp_,clocks.sdc collar.sdc 
 .PHONY: all ci signoff model-check bench early synth equiv equiv-place lint clean FORCE
 all: synth equiv
 ci:
-	@bash scripts/ci_steps.sh model-check bench lint equiv place layout-check equiv-place early
+	@bash scripts/ci_steps.sh model-check ci-bench lint equiv place layout-check equiv-place early
 
 # reference model self-test, and the committed vectors equal to those it writes now
 model-check:
@@ -53,13 +53,24 @@ SIGNOFF_CONFIGS = fvp fvp_1g2
 # mutants. The grades run side by side on 7 cores each, each into its own folder and log, and any
 # that fails fails the target.
 BENCH_CORES = 7
+BENCH_CHECKS = lock,design,bench,coverage,mutants
 bench:
-	@mkdir -p build/signoff && jobs=; for config in $(SIGNOFF_CONFIGS); do \
-	  out=build/signoff/bench$${config#fvp}; \
-	  signoff run signoff/$$config.toml -j $(BENCH_CORES) --only lock,design,bench,coverage,mutants \
-	    --out $$out > $$out.log 2>&1 & jobs="$$jobs $$!"; \
+	@$(call side_by_side,$(foreach config,$(SIGNOFF_CONFIGS),$(config):$(BENCH_CHECKS):$(BENCH_CORES)))
+
+# the part of them that CI runs: all of them at 1.0 GHz, and the lock, design and testbench at
+# 1.2 GHz, whose coverage and mutants run in make signoff
+CI_BENCH = fvp:$(BENCH_CHECKS):10 fvp_1g2:lock,design,bench:4
+ci-bench:
+	@$(call side_by_side,$(CI_BENCH))
+
+# $(call side_by_side,CONFIG:CHECKS:CORES ...)
+side_by_side = mkdir -p build/signoff && jobs=; for run in $(1); do \
+	  config=$${run%%:*}; rest=$${run\#*:}; checks=$${rest%%:*}; cores=$${rest\#*:}; \
+	  out=build/signoff/bench$${config\#fvp}; \
+	  signoff run signoff/$$config.toml -j $$cores --only $$checks --out $$out > $$out.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
 	done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do cat build/signoff/bench$${config#fvp}.log; done; exit $$status
+	for run in $(1); do config=$${run%%:*}; cat build/signoff/bench$${config\#fvp}.log; done; exit $$status
 
 # the whole sign-off from a clean build to GDS, with the project's own checks, and then each
 # grade's sign-off of the same layout in turn, on 12 of the machine's 15 cores
