@@ -8,7 +8,8 @@ the change made (or why none was made), and the bench or flow run that
 shows the case now passes. Rows DR-1 to DR-11 come from the first review
 of the architecture, rows R2-1 to R2-5 from a second reading of the plan,
 R3-1 from writing the interface specification, DR-12 to DR-14 from the
-plan of release 1.1, and DR-15 to DR-18 from the plan of release 1.2.
+plan of release 1.1, DR-15 to DR-18 from the plan of release 1.2, and DR-19
+to DR-23 from the plan of release 1.3.
 Severity is blocking (wrong results in normal use), serious (wrong results
 or a lost transfer in a legal corner case, or an unmet target) or minor (a
 budget or estimate wrong without a functional effect).
@@ -282,3 +283,55 @@ budget or estimate wrong without a functional effect).
        the tree stage gives its reason.
      - closing record of run r28 (macro pin arrival, worst read and write
        slack at SS, macro input hold at FF)
+   * - DR-19
+     - minor
+     - The plan gave the expected 4,100 to 4,250 um\ :sup:`2` of cells as
+       51.8% to 52.4%, but it is 52.20% to 52.47%. At 4,250 um\ :sup:`2`
+       only 14 um\ :sup:`2` (about 48 flops) remain below the band's top,
+       so a late fix of 50 flops fails the check while the plan's figure
+       still shows margin.
+     - The range is corrected, and the margin is given in um\ :sup:`2` and
+       flops.
+     - closing record of run r32 (utilization at the floorplan and its
+       margin to 52.5%)
+   * - DR-20
+     - serious
+     - The 1,235 flops that release 1.2 added take about 360 of the 461
+       um\ :sup:`2`, so synthesis sizing can win back about 100
+       um\ :sup:`2` at most, and the registers must give up about 285 flops
+       to reach the band.
+     - The recovery is budgeted in um\ :sup:`2` and flops by unit and lever
+       from syntheses at 832 and 1,000 ps before any change, and taking out
+       a lane stage that placed timing shows is not needed is a lever.
+     - run r30 (area by class and unit at both targets, and the budget)
+   * - DR-21
+     - serious
+     - If three attempts end above the band, the plan kept both grades
+       signed off as in release 1.2, which carries a waiver on this item,
+       so a target would stand relaxed.
+     - The waiver is removed whatever the outcome. A miss after three
+       attempts would stand in ``signoff/pending`` with its best figure and
+       cause, and the README would say that the block is not signed off on
+       that item.
+     - floorplan check without the waiver, seen failing on release 1.2's
+       floorplan (run r31 record, commit 6bb0073); release runs r33 of both
+       grades
+   * - DR-22
+     - serious
+     - CI kept the 1.0 GHz bench with mutants and coverage and the 1.2 GHz
+       bench with its own, so a clean clone still took about 30 minutes
+       against the aim of 20.
+     - CI runs the checks outside the bench, the 1.0 GHz grade's lock,
+       design, bench, coverage and mutants, and the 1.2 GHz grade's lock,
+       design and bench; its coverage and mutants run in ``make signoff``.
+     - CI on a clean clone, timed by part (run r33 record)
+   * - DR-23
+     - minor
+     - A fanout test for surplus copies marks the port reset stages as
+       surplus. Without them the core reset synchronizer drives
+       ``res_tvalid`` across 185 um again, and the output fails by about
+       86 ps at SS at 0.832 ns to save 0.6 um\ :sup:`2`.
+     - The port reset stages and every synchronizer are kept, because they
+       serve distance and crossing, not fanout.
+     - sign-off of both grades in run r32 (output setup of ``res_tvalid``
+       and ``pix_tready`` at SS)
