@@ -121,8 +121,9 @@ $(VIEW_WORK)/fvp_%_model.sdc: $(FINAL_DIR)/fvp_%.sdc
 # The writer derates the check arcs but not the delay arcs, so each view is written into the work
 # folder and its delay tables then scaled by the derates of its constraints. The guard covers the
 # interpolation of the tables at the top, which read an arc up to 1.47 ps better than the block's
-# own (the setup of ahb_hwdata[2] in func at FF on the release 1.2 layout).
-VIEW_GUARD_PS = 2
+# own on the release 1.2 layout and up to 2.26 ps on release 1.3's (the setup of ahb_hwdata[2] in
+# func at FF in both).
+VIEW_GUARD_PS = 3
 MODEL_SDC_NAME = $(GRADE_NAME_$(MODEL_GRADE))
 # $(call model_view,MODE,CORNER)
 define model_view
