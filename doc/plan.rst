@@ -389,12 +389,13 @@ Result buffer below).
      - The digit of bits 1 and 0 added and registered in the result
        buffer's entry.
 
-The lane's copies of Z_STEP are loaded at each edge of the core clock, not
-the lane's gated clock, and are not reset. Z_STEP changes only at START,
-and the first word of a stack reaches the lanes many cycles later, so both
-copies are right while any word is in the lane; stage 1 reads the copy of
-Z_STEP from the lane's input on, and the multiples are first read for the
-stage-3 sum. Assertions in the RTL check both copies wherever a stage reads
+The lane's copies of Z_STEP are loaded through the lane's clock gate in
+the two cycles after a START (the copy of Z_STEP in the first, that of
+3 x Z_STEP in the second) and in reset, and are not reset. Z_STEP changes
+only at START, and the first word of a stack reaches the lanes many cycles
+later, so both copies are right while any word is in the lane; stage 1
+reads the copy of Z_STEP from the lane's input on, and the multiples are
+first read for the stage-3 sum. Assertions in the RTL check both copies wherever a stage reads
 them, and that Z_STEP holds while a word is in the lanes.
 
 
@@ -496,7 +497,8 @@ color and confidence) with first and last. The color of a pixel is not
 carried through the fit lanes: when a word enters the lanes, its four
 colors are written from the old word register into the entry that its
 result will take, through the entry's color gate and a color pointer that
-steps with each word entering the lanes; height and confidence are written
+steps with each word entering the lanes (the colors are held at 0 between
+fit words, so that the wires to the entries stay still); height and confidence are written
 through the entry's other gate when the lanes are done. Words leave the
 lanes in the order in which they entered, one result each, so the color
 pointer leads the write pointer by the words in the lanes and meets it

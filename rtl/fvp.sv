@@ -127,6 +127,7 @@ module fvp
   logic         state_empty;
   logic         result_valid;
   logic [95:0]  result_data;
+  logic [63:0]  fit_color;
   logic         result_last;
   logic         result_first;
   logic         lanes_empty;
@@ -454,6 +455,11 @@ module fvp
     .state_empty(state_empty)
   );
 
+  // The colors reach the result entries only with a fit word, so that the long wires and the
+  // entries' inputs stay still while the state loop reads words that are not fitted.
+  assign fit_color = {fit_state[240 +: 16], fit_state[176 +: 16], fit_state[112 +: 16], fit_state[48 +: 16]}
+                   & {64{fit_valid}};
+
   fvp_fit_array u_fit_array (
     .clk(clk_core),
     .rst_n(core_rst_n),
@@ -462,6 +468,7 @@ module fvp
     .fit_state(fit_state),
     .fit_last(fit_last),
     .fit_first(fit_first),
+    .z_load(stack_start),
     .planes_m1(planes_m1),
     .z_step(z_step),
     .result_valid(result_valid),
@@ -478,7 +485,7 @@ module fvp
     .test_mode(test_mode),
     .scan_en(scan_en),
     .color_valid(fit_valid),
-    .color_data({fit_state[240 +: 16], fit_state[176 +: 16], fit_state[112 +: 16], fit_state[48 +: 16]}),
+    .color_data(fit_color),
     .lanes_empty(lanes_empty),
     .result_valid(result_valid),
     .result_data(result_data),

@@ -10,6 +10,7 @@ module fvp_fit_array
   input  logic [255:0] fit_state,
   input  logic         fit_last,
   input  logic         fit_first,
+  input  logic         z_load,
   input  logic [7:0]   planes_m1,
   input  logic [15:0]  z_step,
   output logic         result_valid,
@@ -35,6 +36,20 @@ module fvp_fit_array
     .test_enable(scan_en),
     .gclk(gclk)
   );
+
+  // the lanes copy z_step in the two cycles after a start, when the sequencer has loaded it
+  logic [1:0] z_load_delay;
+  logic       z_update;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      z_load_delay <= '0;
+    end else begin
+      z_load_delay <= {z_load_delay[0], z_load};
+    end
+  end
+
+  assign z_update = |z_load_delay;
 
   // word flags, aligned with the lane outputs
   always_ff @(posedge gclk) begin
@@ -67,6 +82,7 @@ module fvp_fit_array
       .rst_n(rst_n),
       .scan_en(scan_en),
       .valid_in(lane_valid_in[i]),
+      .z_update(z_update),
       .state_in(lane_state_in[i]),
       .planes_m1(planes_m1),
       .z_step(z_step),

@@ -3,6 +3,7 @@ module fvp_fit_lane (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        valid_in,
+  input  logic        z_update,
   input  logic [47:0] state_in,
   input  logic [7:0]  planes_m1,
   input  logic [15:0] z_step,
@@ -50,7 +51,7 @@ module fvp_fit_lane (
   // lane clock gate
   fvp_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(valid_in | valid_1 | valid_2 | valid_3 | valid_4 | ~rst_n),
+    .enable(valid_in | valid_1 | valid_2 | valid_3 | valid_4 | z_update | ~rst_n),
     .test_enable(scan_en),
     .gclk(gclk)
   );
@@ -70,13 +71,14 @@ module fvp_fit_lane (
     end
   end
 
-  // Local copies of z and 3z on the lane's ungated clock. z_step changes only at a start, and
-  // the first word of a stack enters the lanes many cycles later, so both copies are right
-  // whenever a word is in the lane; the plane product reads z_local from the lane input on.
+  // Local copies of z and 3z, loaded in the two cycles after a start (z_update) and in reset.
+  // z_step changes only at a start, and the first word of a stack enters the lanes many cycles
+  // later, so both copies are right whenever a word is in the lane; the plane product reads
+  // z_local from the lane input on.
   logic [15:0] z_local;
   logic [17:0] z_times_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     z_local <= z_step;
     z_times_3 <= {1'b0, z_local, 1'b0} + {2'b00, z_local};
   end
