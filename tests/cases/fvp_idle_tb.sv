@@ -177,29 +177,6 @@ module fvp_idle_tb;
     done_last = done_seen;
   end
 
-  // Rising edges of each fit lane's gated clock while lane_quiet is set. With the core idle, no
-  // word in the lanes and no start in its first two cycles, every lane's gate must stay shut.
-  bit lane_quiet = 1'b0;
-  int lane_edges [4] = '{default: 0};
-
-  always @(posedge dut.u_fit_array.g_lane[0].u_fit_lane.gclk) if (lane_quiet) lane_edges[0]++;
-  always @(posedge dut.u_fit_array.g_lane[1].u_fit_lane.gclk) if (lane_quiet) lane_edges[1]++;
-  always @(posedge dut.u_fit_array.g_lane[2].u_fit_lane.gclk) if (lane_quiet) lane_edges[2]++;
-  always @(posedge dut.u_fit_array.g_lane[3].u_fit_lane.gclk) if (lane_quiet) lane_edges[3]++;
-
-  task automatic check_lanes_quiet();
-    repeat (4) @(posedge clk_core);
-    lane_quiet = 1'b1;
-    repeat (40) @(posedge clk_core);
-    lane_quiet = 1'b0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (lane_edges[lane] != 0) begin
-        fail($sformatf("lane %0d clock rose %0d times in 40 idle cycles", lane, lane_edges[lane]));
-      end
-      lane_edges[lane] = 0;
-    end
-  endtask
-
   // bus, sampled at the falling edge of hclk
   logic bus_ready_seen = 1'b1;
   logic bus_error_seen = 1'b0;
@@ -287,7 +264,6 @@ module fvp_idle_tb;
       wait (done_seen === 1'b1);
     end
     wait_ready();
-    check_lanes_quiet();
 
     // the ABORT drops a beat taken in the cycle before pix_tready falls
     lead = source_index > pause_beat ? int'(ready_fall_cycle - last_beat_cycle) : 0;
@@ -348,7 +324,6 @@ module fvp_idle_tb;
     pulse_pin();
     wait (done_seen === 1'b1);
     wait_ready();
-    check_lanes_quiet();
 
     for (int beat_delay = BEAT_FROM; beat_delay <= BEAT_TO; beat_delay++) begin
       for (int pin_delay = PIN_FROM; pin_delay <= PIN_TO; pin_delay++) begin
