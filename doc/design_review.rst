@@ -324,7 +324,7 @@ budget or estimate wrong without a functional effect).
      - CI runs the checks outside the bench, the 1.0 GHz grade's lock,
        design, bench, coverage and mutants, and the 1.2 GHz grade's lock,
        design and bench; its coverage and mutants run in ``make signoff``.
-     - CI on a clean clone, timed by part (run r33 record)
+     - CI on a clean clone, timed by part (run r32 record)
    * - DR-23
      - minor
      - A fanout test for surplus copies marks the port reset stages as

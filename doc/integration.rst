@@ -11,6 +11,20 @@ SRAM macros, placed as that document's section Macro placement gives them.
 Its ports and registers are specified in *FVP interface*.
 
 
+Release 1.3
+===========
+
+Release 1.3 replaces release 1.2 in place at both grades. The function, the
+ports, the pin order view, the outline, the keep-out, the modes, the clocks
+and the port budgets are those of release 1.2, and a top takes the new views
+of its grade as it took those of release 1.2 (the table below). Inside the
+block the fit lanes no longer carry the pixel's color and have four register
+stages, and the result buffer holds 17 entries, so a result leaves two
+cycles sooner after its beat than in release 1.2. The streams' handshakes
+do not depend on that latency. The timing views carry an interpolation
+guard of 3 ps (section Timing views).
+
+
 Release 1.2
 ===========
 
@@ -206,8 +220,8 @@ divider in front of either clock pin.
 The arrival of each clock at the register clock pins, from the sign-off's
 timing at each corner with the BUFx4_ASAP7_75t_L driver of the SDC views,
 is given below. The layout is the same at both grades, so its tree is
-too. The release 1.1 figures are those of run r22, and those of release
-1.2 come from its closing run r28.
+too. The release 1.1 figures are those of run r22, and those of releases
+1.2 and 1.3 come from their closing runs r28 and r32.
 
 .. list-table:: Clock arrival at the registers (ps)
    :header-rows: 1
@@ -248,6 +262,20 @@ too. The release 1.1 figures are those of run r22, and those of release
      - 12.7
      - 85.4
      - 10.3
+   * - Release 1.3 (run r32), ``clk_core``
+     - 272.9
+     - 33.3
+     - 202.6
+     - 23.0
+     - 163.8
+     - 18.0
+   * - Release 1.3 (run r32), ``hclk``
+     - 156.4
+     - 17.5
+     - 117.7
+     - 11.4
+     - 96.0
+     - 9.6
 
 
 Resets
@@ -402,12 +430,13 @@ setup and hold arcs itself but not the delay arcs, so ``make finish``
 scales each late clock-to-output table and the maximum clock tree path by
 1.05 and each early table and the minimum clock tree path by 0.95, the
 design-wide derates of the SDC view (``flow/derate_view.py``). It then adds
-1 ps to every late delay and to every setup and hold arc and takes 1 ps off
+3 ps to every late delay and to every setup and hold arc and takes 3 ps off
 every early delay, because the top interpolates the tables between the
 slews and loads at which they were written, which read an arc up to
-0.78 ps better than the block's own (the setup of ``scan_in[0]`` in shift
-at SS). So no max arc at the top reads under the
-block's late-derated figure, and no min arc over its early-derated one.
+2.26 ps better than the block's own on the release 1.3 layout (the setup
+of ``ahb_hwdata[2]`` in func at FF; 1.47 ps on release 1.2's). So no max
+arc at the top reads under the block's late-derated figure, and no min arc
+over its early-derated one.
 
 Each clock pin has a ``minimum_period`` arc, which a top checks against
 the period of the clock that it brings to the pin. The figure is the
@@ -421,27 +450,27 @@ view and puts it in place of the writer's own, which can differ from it.
 No figure depends on the grade, since the period of every path less its
 slack stays the same when the period changes.
 
-.. list-table:: Minimum period of the clock pins (release 1.2 layout)
+.. list-table:: Minimum period of the clock pins (release 1.3 layout)
    :header-rows: 1
 
    * - View
      - ``clk_core`` (ps)
      - ``hclk`` (ps)
    * - ``fvp_func_SS.lib``
-     - 788.49
-     - 836.61
+     - 782.86
+     - 878.75
    * - ``fvp_func_TT.lib``
-     - 583.73
-     - 612.60
+     - 598.28
+     - 646.79
    * - ``fvp_func_FF.lib``
-     - 536.92
-     - 487.32
+     - 533.00
+     - 515.58
    * - ``fvp_shift_SS.lib``
-     - 1301.63
-     - 836.25
+     - 1218.68
+     - 878.42
 
 A top at either grade reads no period violation at ``clk_core`` in
-``func``, since 788.49 ps lies under 832 ps. In ``shift`` both clocks run at
+``func``, since 782.86 ps lies under 832 ps. In ``shift`` both clocks run at
 10 ns, far above either figure.
 
 The top must time the block's ports with these views as they are: with
@@ -535,7 +564,8 @@ grade. They are estimates, because most of the power is macro power from
 the SRAM models (their Liberty power plus the specification's 3.0 and 1.0
 mW for each 256x256 and 128x64 macro), and the drop rests on that power.
 The release 1.1 figures are those of run r22, where release 1.0 drew
-111.3 mW, and those of release 1.2 come from its closing run r28.
+111.3 mW, and those of releases 1.2 and 1.3 come from their closing runs r28
+and r32.
 
 .. list-table:: Workload power and static drop (estimates)
    :header-rows: 1
@@ -561,6 +591,16 @@ The release 1.1 figures are those of run r22, where release 1.0 drew
      - 54.2 mW
      - 1.2 W/mm\ :sup:`2`
      - 1.76% (12.3 mV)
+   * - Release 1.3 (run r32), 1.0 GHz
+     - 62.3 mW
+     - 50.9 mW
+     - 1.1 W/mm\ :sup:`2`
+     - 1.68% (11.8 mV)
+   * - Release 1.3 (run r32), 1.2 GHz
+     - 67.9 mW
+     - 54.2 mW
+     - 1.2 W/mm\ :sup:`2`
+     - 1.99% (13.9 mV)
 
 
 Keep-out

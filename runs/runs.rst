@@ -310,6 +310,36 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 55.3%
      - r29-release.rst
+   * - r30
+     - 05e95ba
+     - area budget, synthesis at both grades
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 52.84%
+     - r30-area-budget.rst
+   * - r31
+     - beb3bb6
+     - sign-off timing of both grades (trial)
+     - +29.2
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 54.7%
+     - r31-area-recovery.rst
+   * - r32
+     - d5097e7
+     - sign-off of both grades (closing)
+     - +37.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 54.7%
+     - r32-closing.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
