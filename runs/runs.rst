@@ -340,6 +340,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.7%
      - r32-closing.rst
+   * - r33
+     - f6cfce9
+     - release runs, clean rebuild
+     - +37.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 54.7%
+     - r33-release.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
