@@ -9,6 +9,8 @@ ECO_FINAL = $(ECO_BUILD)/final
 ECO_START = build/fvp/layout
 ECO_PATCH = eco/hresetn_budget.patch
 ECO_STAGE_THREADS = 8
+# the views and checks run three sessions at a time, of 4 threads each
+ECO_JOBS = 3
 ECO_TREE_LINKS = Makefile flow scripts tools rtl tb tests model views signoff eco runs design.json design_1g2.json
 ECO_CONFIGS = fvp_eco fvp_eco_1g2
 
@@ -20,11 +22,11 @@ ECO_KEPT_LAYOUT = 1_floorplan.def 4_place.def 4_place.odb 4_place.v 5_cts.odb sc
 # the bus reset's input delay in func and bist, in ps
 RESET_INPUT_PS = 1800
 
-.PHONY: eco-tree eco-stage eco-finish eco-checks eco-signoff eco-config reset-budget
+.PHONY: eco-tree eco-stage eco-finish eco-checks eco-signoff eco-config reset-budget port-paths
 
 # the ECO's views and checks, made in the tree with the ECO's folders; the routed database and the
 # kept stages are never made there
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) LAYOUT_DIR=$(ECO_LAYOUT) FINAL_DIR=$(ECO_FINAL) \
+ECO_MAKE = $(MAKE) --no-print-directory -j $(ECO_JOBS) -C $(ECO_TREE) LAYOUT_DIR=$(ECO_LAYOUT) FINAL_DIR=$(ECO_FINAL) \
   $(foreach stage,7_eco 4_place 5_cts,-o $(ECO_LAYOUT)/$(stage).odb)
 
 ifneq ($(LAYOUT_DIR),$(ECO_LAYOUT))
@@ -69,7 +71,7 @@ eco-finish: $(ECO_LAYOUT)/7_eco.odb
 
 # the project's own checks on the ECO's layout
 eco-checks: eco-finish
-	$(ECO_MAKE) -k timing-model-check layout-check scan-shift four-state vt-mix reset-budget
+	$(ECO_MAKE) -k timing-model-check layout-check scan-shift four-state vt-mix reset-budget port-paths
 
 # both grades' sign-off of the ECO (make eco-signoff SIGNOFF_ARGS=--record renews their rows)
 eco-signoff: eco-checks
@@ -88,3 +90,18 @@ endif
 reset-budget:
 	@$(PYTHON) scripts/check_reset_budget.py --views $(FINAL_DIR) --input-ps $(RESET_INPUT_PS) \
 	  $(foreach grade,$(GRADES),--grade $(GRADE_NAME_$(grade))=$(GRADE_PERIOD_$(grade)))
+
+# every path from an input to an output through logic alone, by grade and mode, with its setup
+# at SS and hold at FF, from the SDC views and the extracted wires, one session each
+# The open timer reads them, since the layout tool's timer gives no credit for the clock path that
+# the two ports' reference register shares, and reads those paths 22.9 ps worse at SS and 13.3 ps
+# at FF than sign-off.
+PORT_PATH_VIEWS = $(foreach grade,$(GRADES),$(foreach mode,$(SDC_MODES),$(foreach corner,SS FF,\
+  $(GRADE_NAME_$(grade))_$(mode)_$(corner))))
+port-paths: $(VIEW_WORK)/port_paths.tsv
+$(VIEW_WORK)/port_paths.tsv: $(foreach view,$(PORT_PATH_VIEWS),$(VIEW_WORK)/port_paths_$(view).tsv)
+	cat $^ > $@ && cat $@
+$(VIEW_WORK)/port_paths_%.tsv: $(FINAL_DIR)/%.sdc eco/port_paths.tcl flow/view_session.tcl
+	corner=$$(echo $* | sed 's/.*_//') && export CORNER=$$corner VIEW_SDC=$< VIEW_NAME=$* PORT_PATHS=$@.part \
+	  VIEW_SPEF=$(FINAL_DIR)/fvp_$$corner.spef VIEW_WORK=$(VIEW_WORK) && \
+	  $(call view_run,$(OPENROAD),eco/port_paths.tcl,$(VIEW_WORK)/port_paths_$*.log) && mv $@.part $@
