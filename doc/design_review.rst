@@ -9,7 +9,9 @@ shows the case now passes. Rows DR-1 to DR-11 come from the first review
 of the architecture, rows R2-1 to R2-5 from a second reading of the plan,
 R3-1 from writing the interface specification, DR-12 to DR-14 from the
 plan of release 1.1, DR-15 to DR-18 from the plan of release 1.2, and DR-19
-to DR-23 from the plan of release 1.3.
+to DR-23 from the plan of release 1.3, DR-24 and DR-25 from a read of
+release 1.3's constraints, interface and worst paths, and DR-26 to DR-28
+from the plan of release 1.4, the ECO.
 Severity is blocking (wrong results in normal use), serious (wrong results
 or a lost transfer in a legal corner case, or an unmet target) or minor (a
 budget or estimate wrong without a functional effect).
@@ -335,3 +337,66 @@ budget or estimate wrong without a functional effect).
        serve distance and crossing, not fanout.
      - sign-off of both grades in run r32 (output setup of ``res_tvalid``
        and ``pix_tready`` at SS)
+   * - DR-24
+     - serious
+     - ``hresetn`` is released synchronously to ``hclk`` and sampled by the
+       address-phase registers, so it is a synchronous AHB-Lite input with
+       the specification's 1.8 ns input delay, but the constraints gave it
+       40% of the bus period (1.6 ns). At 1.8 ns release 1.3's path from
+       ``hresetn`` to ``ahb_hresp`` reads -52 ps at SS, because an 85 ps
+       hold delay cell sits on the pin's trunk ahead of the output gates.
+     - Release 1.4 gives ``hresetn`` 1.8 ns in func and bist, and an ECO on
+       release 1.3's routed database moves the delay cell off the outputs'
+       branch.
+     - sign-off of the ECO at both grades with the ``hresetn`` target, runs
+       r34 and r35 (output setup of ``ahb_hresp`` and ``ahb_hreadyout`` at
+       SS)
+   * - DR-25
+     - minor
+     - The interface's list of paths from an input to an output named
+       ``hresetn`` to ``ahb_hreadyout`` only, while the RTL also gates
+       ``ahb_hresp`` with the pin, and that path was the block's worst
+       setup figure at 1.0 GHz.
+     - The interface lists every such path with its setup at SS and hold at
+       FF at both grades.
+     - ``make port-paths`` on the ECO's layout, run r34
+   * - DR-26
+     - serious
+     - The frozen scripts read ``constraints/`` by a fixed path, so with the
+       change only in a patched copy the ECO stage would never see the
+       -52 ps, the views would hand the top 1.6 ns and bounds of 2.6 and
+       2.432 ns, and the views' read-back check would still pass against
+       the same stale files.
+     - The ECO stage, the views, the own checks and the ECO's sign-off
+       configurations run from ``build/eco/tree``, whose ``constraints/``
+       is the patched copy. ``make reset-budget`` fails unless every func
+       and bist SDC view gives ``hresetn`` 1,800 ps and bounds of 2,800
+       and 2,632 ps.
+     - ``make reset-budget`` on the ECO's views (12 passed) and on release
+       1.3's (24 misses), and its planted fault in sign-off, runs r34 and
+       r35
+   * - DR-27
+     - serious
+     - The outputs' branch is hold-critical at FF in its own right. Taking
+       the gates' input from ahead of the pin's buffer drops those stages
+       too, and can put the branch under the 4 ps margin, which the ECO's
+       hold repair would pad again into a setup miss.
+     - The branch has a window: at most 100 ps late at SS (80 ps aimed), at
+       least its FF hold plus 4 ps early. The gates stay behind the pin's
+       buffer and only the delay cell moves, below their branch point. The
+       ECO stage repairs nothing, and stops if the window or any other
+       margin is missed.
+     - the branch's setup at SS and hold at FF at both grades, in the ECO's
+       own timing and in sign-off, run r34
+   * - DR-28
+     - minor
+     - The shared sign-off configuration fixes the files under ``$build``,
+       so an ECO configuration whose frozen start goes through ``$build``
+       compares the ECO with itself and passes with every figure at 0, and
+       a separate build folder lacks the synthesized netlist and placement
+       files that equivalence and the planted faults read.
+     - The ECO is judged with ``-D build=build/eco``, which links those
+       files from release 1.3's build, and the frozen start is release
+       1.3's routed DEF in its own folder.
+     - the frozen check's figures in the ECO's sign-off, runs r34 and r35
+       (3 nets routed again)

@@ -11,6 +11,23 @@ SRAM macros, placed as that document's section Macro placement gives them.
 Its ports and registers are specified in *FVP interface*.
 
 
+Release 1.4
+===========
+
+Release 1.4 replaces release 1.3 in place at both grades. The top delivers
+``hresetn`` within 1.8 ns of its ``hclk`` edge, like the other AHB-Lite
+inputs, instead of 40% of the bus period (1.6 ns), and takes the new views
+of its grade. Nothing else changes: the RTL, the function, the ports, the
+pin order view, the outline, the keep-out, the modes, the clocks and every
+other port budget are those of release 1.3. In the SDC views ``hresetn``
+now has an input delay of 1,800 ps in ``func`` and ``bist``, and its bound
+into ``clk_core`` is 2,800 ps at 1.0 GHz and 2,632 ps at 1.2 GHz. Inside
+the block the hold delay on ``hresetn`` moved behind the pin's buffer onto
+the register and synchronizer branch, so the timing views change only on
+``hresetn``'s arcs: its paths to ``ahb_hresp`` and ``ahb_hreadyout`` are
+shorter, and its setup and hold at the registers are those of release 1.3.
+
+
 Release 1.3
 ===========
 
@@ -285,8 +302,8 @@ Resets
 asserted asynchronously and released through a two-flop synchronizer
 inside the block (bypassed in ``test_mode``). ``hresetn`` must be released
 synchronously to ``hclk``, as AHB-Lite defines it, because it also clears
-the address-phase registers directly. ``rst_core_n`` may be released at
-any time.
+the address-phase registers directly, and within the bus's input delay of
+1.8 ns (section Port budgets). ``rst_core_n`` may be released at any time.
 
 The resets may be asserted and released in any order and at any skew. A
 command written before both are released and the core has reported status
@@ -378,8 +395,9 @@ out flat, in ps and fF, and reads with no other file.
      - mission
      - ``clk_core`` 1.0 or 0.832 ns, ``hclk`` 4.0 ns
      - ``test_mode`` 0, ``scan_en`` 0, BIST-active 0
-     - ``pix_*`` 400 ps, ``res_*`` 550 ps, ``ahb_*`` 1.8 ns in and
-       2.0 ns out, test, BIST and reset pins 40% of their clock
+     - ``pix_*`` 400 ps, ``res_*`` 550 ps, ``ahb_*`` and ``hresetn``
+       1.8 ns in and ``ahb_*`` 2.0 ns out, test, BIST pins and
+       ``rst_core_n`` 40% of their clock
    * - ``fvp_bist_*.sdc``, ``fvp_1g2_bist_*.sdc``
      - memory self-test
      - ``clk_core`` 1.0 or 0.832 ns, ``hclk`` 4.0 ns
@@ -532,6 +550,11 @@ port is held to 40% of its clock's period.
      - 1.8 ns
      - 2.0 ns
      - 2.1 ns (in), 1.9 ns (out)
+   * - ``hresetn``
+     - 1.8 ns
+     -
+     - 2.1 ns to the registers, 100 ps to ``ahb_hresp`` and
+       ``ahb_hreadyout`` before their 2.0 ns outside
    * - Test and BIST pins
      - 40% of the period
      - 40% of the period

@@ -262,8 +262,8 @@ stream and bus ports included, is held to 40% of its clock's period.
      - 1.8 ns
      - 2.0 ns
      - Address decode into registers, outputs from registers except
-       ``ahb_hrdata`` (a mux of registers) and the reset term of
-       ``ahb_hreadyout``.
+       ``ahb_hrdata`` (a mux of registers) and the reset terms of
+       ``ahb_hreadyout`` and ``ahb_hresp``.
    * - ``bist_done``, ``bist_fail``, ``bist_start``
      - ``clk_core``
      - 40% of the period
@@ -276,20 +276,85 @@ stream and bus ports included, is held to 40% of its clock's period.
      - 40% of the period
      - First and last flop of each chain (shift mode). ``test_mode`` and
        ``scan_en`` are held by case analysis in every sign-off mode.
-   * - ``rst_core_n``, ``hresetn``
-     - ``clk_core``, ``hclk``
+   * - ``hresetn``
+     - ``hclk``
+     - 1.8 ns
+     -
+     - The AHB address-phase registers, the reset synchronizers of both
+       clocks, and the reset terms of ``ahb_hreadyout`` and
+       ``ahb_hresp``.
+   * - ``rst_core_n``
+     - ``clk_core``
      - 40% of the period
      -
-     - Reset synchronizers, and the AHB address-phase registers for
-       ``hresetn``.
+     - Reset synchronizers, and the reset stages of the stream ports.
 
-The only combinational paths from an input to an output are the reset
-terms: ``rst_core_n`` to ``pix_tready`` and ``res_tvalid``, and
-``hresetn`` to ``ahb_hreadyout``. ``test_mode`` and ``scan_en`` are held
-constant in each timing mode. The budgets that these delays leave inside the block are
-derived in *FVP stack processor plan*, section Budgets, and the mean clock
-arrival that they count from is given for each clock and corner in its
-section Clock trees.
+``hresetn`` is released synchronously to ``hclk`` and the address-phase
+registers sample it, so it has the bus's input delay. Its bound into
+``clk_core`` is that delay plus one ``clk_core`` period (2.8 ns at 1.0 GHz,
+2.632 ns at 1.2 GHz). Release 1.3 and earlier gave it 40% of the bus period
+(1.6 ns).
+
+The paths from an input to an output through logic alone are the reset
+terms below. ``test_mode`` and ``scan_en`` are held constant in each timing
+mode, so ``rst_core_n`` reaches ``pix_tready`` and ``res_tvalid`` through
+logic alone only in shift mode, through the synchronizer's test-mode
+bypass. In func and bist it reaches them through the asynchronous clear of
+its synchronizer, which is not a timed path. The slacks are those of the
+release 1.4 layout at both grades, which are equal because no such path
+meets ``clk_core``'s period (``make port-paths``, run r34).
+
+.. list-table:: Input-to-output paths, slack at SS (setup) and FF (hold)
+   :header-rows: 1
+   :widths: 26 18 14 14 14 14
+
+   * - Path
+     - Modes
+     - Setup, 1.0 GHz
+     - Hold, 1.0 GHz
+     - Setup, 1.2 GHz
+     - Hold, 1.2 GHz
+   * - ``hresetn`` to ``ahb_hresp``
+     - func, bist
+     - +38.6 ps
+     - +17.5 ps
+     - +38.6 ps
+     - +17.5 ps
+   * - ``hresetn`` to ``ahb_hreadyout``
+     - func, bist
+     - +42.3 ps
+     - +15.4 ps
+     - +42.3 ps
+     - +15.4 ps
+   * - ``hresetn`` to ``ahb_hresp``
+     - shift
+     - +1,838.6 ps
+     - +17.5 ps
+     - +1,838.6 ps
+     - +17.5 ps
+   * - ``hresetn`` to ``ahb_hreadyout``
+     - shift
+     - +1,842.3 ps
+     - +15.4 ps
+     - +1,842.3 ps
+     - +15.4 ps
+   * - ``rst_core_n`` to ``pix_tready``
+     - shift
+     - +5,138.8 ps
+     - +207.8 ps
+     - +5,138.8 ps
+     - +207.8 ps
+   * - ``rst_core_n`` to ``res_tvalid``
+     - shift
+     - +5,175.0 ps
+     - +193.1 ps
+     - +5,175.0 ps
+     - +193.1 ps
+
+The budgets that these delays leave inside the block are derived in *FVP
+stack processor plan*, section Budgets, and the mean clock arrival that
+they count from is given for each clock and corner in its section Clock
+trees.
 
 
 Pixel input

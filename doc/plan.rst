@@ -1478,7 +1478,19 @@ its typical-only model and are estimates.
    * - ``ahb_*`` outputs
      - Register or read mux, wire, then 2.0 ns outside.
      - 1,900 ps
-   * - Test and BIST pins
+   * - ``hresetn`` to registers
+     - 1.8 ns outside (release 1.4; 40% of the bus period before), the
+       pin's buffer and a hold delay cell, then the address-phase
+       registers and the two reset synchronizers. Into ``clk_core`` it is
+       bounded by 1.8 ns plus one period.
+     - 2,100 ps
+   * - ``hresetn`` to ``ahb_hresp`` and ``ahb_hreadyout``
+     - 1.8 ns outside, the pin's buffer and each output's reset gate with
+       no delay cell, then 2.0 ns outside and 100 ps of uncertainty. The
+       branch may be at most 100 ps late at SS (80 ps aimed) and must be at
+       least its hold at FF plus 4 ps early.
+     - 100 ps
+   * - Test and BIST pins, ``rst_core_n``
      - 40% of the period outside on their clock.
      - 469 ps at 0.832 ns, 570 ps at 1.0 ns, 5,900 to 5,970 ps at 10 ns
    * - Credit loop
