@@ -350,6 +350,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.7%
      - r33-release.rst
+   * - r34
+     - 711ce91
+     - ECO of release 1.4, sign-off of both grades (closing)
+     - +37.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 54.7%
+     - r34-eco-closing.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
