@@ -360,6 +360,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.7%
      - r34-eco-closing.rst
+   * - r35
+     - a76792a
+     - release runs, clean rebuild and ECO
+     - +37.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 54.7%
+     - r35-release.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
