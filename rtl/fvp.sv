@@ -237,6 +237,7 @@ module fvp
     .src_busy(command_busy),
     .dst_clk(clk_core),
     .dst_rst_n(core_link_rst_n),
+    .dst_data_rst_n(core_rst_n),
     .dst_valid(cmd_valid),
     .dst_data(cmd_data)
   );
@@ -281,6 +282,7 @@ module fvp
     .src_busy(),
     .dst_clk(hclk),
     .dst_rst_n(bus_link_rst_n),
+    .dst_data_rst_n(bus_link_rst_n),
     .dst_valid(status_valid),
     .dst_data(status_hclk)
   );
@@ -291,9 +293,10 @@ module fvp
   assign stack_start = (cmd_start | start_waiting) & core_idle;
 
   // A START that meets a BIST run from the pin has already had OKAY on the bus, so it
-  // waits for the run to end; an ABORT withdraws it.
+  // waits for the run to end; an ABORT withdraws it. Having reached the core, it stays through a
+  // bus reset alone, as its configuration in cmd_data does.
   always_ff @(posedge clk_core) begin
-    if (!core_link_rst_n) begin
+    if (!core_rst_n) begin
       start_waiting <= 1'b0;
     end else if (cmd_abort | core_idle) begin
       start_waiting <= 1'b0;

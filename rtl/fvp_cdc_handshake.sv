@@ -8,6 +8,7 @@ module fvp_cdc_handshake #(
   output logic             src_busy,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             dst_data_rst_n,
   output logic             dst_valid,
   output logic [WIDTH-1:0] dst_data
 );
@@ -60,13 +61,18 @@ module fvp_cdc_handshake #(
     if (!dst_rst_n) begin
       acknowledge <= 1'b0;
       dst_valid <= 1'b0;
-      dst_data <= '0;
     end else begin
       acknowledge <= request_sync;
       dst_valid <= arrive;
-      if (arrive) begin
-        dst_data <= hold_data;
-      end
+    end
+  end
+
+  // the received data have a reset of their own, which may be narrower than the handshake's
+  always_ff @(posedge dst_clk) begin
+    if (!dst_data_rst_n) begin
+      dst_data <= '0;
+    end else if (arrive) begin
+      dst_data <= hold_data;
     end
   end
 

@@ -52,7 +52,9 @@ module fvp_mbist
   logic [7:0]  addr_d2;
 
   // start pin synchronizer and edge detect
-  fvp_sync #(.WIDTH(1)) u_start_sync (
+  // Both stages and pin_last leave reset at 1, so a pin that is high through the core reset, or
+  // rises while it is held, is not taken as an edge.
+  fvp_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_start_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(bist_start),
@@ -61,7 +63,7 @@ module fvp_mbist
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pin_last <= 1'b0;
+      pin_last <= 1'b1;
     end else begin
       pin_last <= pin_sync;
     end
