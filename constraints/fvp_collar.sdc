@@ -11,9 +11,10 @@ set collar_macros [get_cells -filter "is_memory" *]
 # Only synthesis and the layout's settle mode leave bist-active free. The macro clock gates' enables
 # are timed in one cycle, since the assertion covers only the macro pins.
 if {$fvp_mode in {flow settle}} {
-  # the bist controller waits 4 cycles after each change of bist-active before the first access and
-  # before bist-active falls (an assertion in the RTL checks it), so the collar selects have 4 cycles.
-  set_multicycle_path 4 -setup -from $bist_active_registers -to $collar_macros
-  # hold stays at the launch edge for the same 4-cycle collar paths
-  set_multicycle_path 3 -hold -from $bist_active_registers -to $collar_macros
+  # The first access after a change of bist-active comes 3 cycles after the collar selects
+  # change, when a START that waited behind a run writes the line and color macros. Assertions at
+  # every macro in the RTL hold each access to that, so the collar paths have 3 cycles.
+  set_multicycle_path 3 -setup -from $bist_active_registers -to $collar_macros
+  # hold stays at the launch edge for the same 3-cycle collar paths
+  set_multicycle_path 2 -hold -from $bist_active_registers -to $collar_macros
 }

@@ -917,12 +917,17 @@ bist modes they are constants, so their switching is timed in neither. The contr
 waits 4 cycles after BIST-active rises before the first March access, and
 after the last access waits 4 cycles before it falls. While it switches,
 both the functional and the March enables of every macro are 0, so no
-access can be taken. The first access reaches the macros 5 edges after the
-register rises and 4 after its local copies. The paths from the register
-and its copies through the collars to the macro pins are therefore
-multicycle paths of 4 cycles for setup (3 for hold). An assertion in the
-BIST controller checks that the register is stable for the 4 cycles around
-every access. The paths from the same registers to the enables of the
+access can be taken. The first March access reaches the macros 5 edges
+after the register rises and 4 after its local copies. A functional access
+can come sooner: a START that waited behind a run starts the stack in the
+cycle after BIST-active falls, and its first writes reach the line and
+color macros 3 edges after their local copies fall. The paths from the
+register and its copies through the collars to the macro pins are
+therefore multicycle paths of 3 cycles for setup (2 for hold). An
+assertion in each macro wrapper checks that the macro's collar select is
+stable for the 3 cycles up to every access, functional or March, and one in
+the BIST controller checks that the register is stable for the 4 cycles
+around every March access. The paths from the same registers to the enables of the
 macro clock gates have one cycle. Sign-off times all of them only in
 shift, at 10 ns, so the layout's settle mode times and repairs them at
 the clock of the grade, and the closing record gives their worst slack.

@@ -360,7 +360,7 @@ proc report_macro_clocks {file} {
 }
 
 # Paths that leave the bist-active registers, which func and bist hold constant, in the settle mode
-# at SS for setup and at FF for hold, by the kind of endpoint: the collars' macro pins (4 cycles),
+# at SS for setup and at FF for hold, by the kind of endpoint: the collars' macro pins (3 cycles),
 # the macro clock gates' enables and the other registers and ports (1 cycle).
 proc report_bist_active {file} {
   if {![info exists ::bist_active_registers]} {
@@ -375,7 +375,7 @@ proc report_bist_active {file} {
       set cell [get_cells -of_objects [get_property $path_end endpoint]]
       set kind "other registers and ports, 1 cycle"
       if {$cell ne "" && [get_property $cell is_memory]} {
-        set kind "macro pins through the collars, 4 cycles"
+        set kind "macro pins through the collars, 3 cycles"
       } elseif {$cell ne "" && [get_property $cell is_clock_gate]} {
         set kind "macro clock gate enables, 1 cycle"
       }

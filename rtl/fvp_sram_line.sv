@@ -100,4 +100,16 @@ module fvp_sram_line (
     expected_bit <= bist_data;
   end
 
+  // collar settling
+  // The paths from the collar select to the macro pins are 3-cycle paths in the constraints, so
+  // no access, functional or March, may reach the macro in the 2 cycles after the select changes.
+  property collar_settled;
+    @(posedge clk) disable iff (!rst_n)
+    (macro_ren || macro_wen) |->
+      (collar_select == $past(collar_select, 1)) &&
+      (collar_select == $past(collar_select, 2));
+  endproperty
+
+  assert property (collar_settled);
+
 endmodule

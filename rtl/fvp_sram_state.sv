@@ -85,4 +85,16 @@ module fvp_sram_state (
     bist_expected <= bist_data;
   end
 
+  // collar settling
+  // The paths from bist_active to the macro pins are 3-cycle paths in the constraints, so no
+  // access, functional or March, may reach the macro in the 2 cycles after bist_active changes.
+  property collar_settled;
+    @(posedge clk) disable iff (!rst_n)
+    macro_ce |->
+      (bist_active == $past(bist_active, 1)) &&
+      (bist_active == $past(bist_active, 2));
+  endproperty
+
+  assert property (collar_settled);
+
 endmodule
