@@ -20,11 +20,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # live with test_mode at 0. Its paths get the bound of an asynchronous input: its own budget outside
 # the block plus the crossing bound.
 set_max_delay [expr {$core_test_delay + $crossing_bound}] -ignore_clock_latency -from [get_ports rst_core_n]
-if {$fvp_mode ne "shift"} {
-  # rst_core_n gets no hold check outside shift: its fall reaches pix_tready and res_tvalid through
-  # the synchronizer's clear, asynchronously as specified, and its rise reaches the registers only
-  # through the synchronizer. Shift keeps the check, since test_mode there passes the pin itself.
-  set_false_path -hold -from [get_ports rst_core_n]
-}
+# rst_core_n gets no hold check: its fall reaches pix_tready and res_tvalid through the
+# synchronizer's clear, asynchronously as specified, and its rise reaches the registers only
+# through the synchronizer. Shift, which has no crossings, keeps the check, since test_mode there
+# passes the pin itself.
+set_false_path -hold -from [get_ports rst_core_n]
 # hresetn into the clk_core reset synchronizer and its bypass, bounded the same way
 set_max_delay [expr {$bus_test_delay + $crossing_bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]

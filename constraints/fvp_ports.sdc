@@ -47,9 +47,9 @@ set_output_delay {*}$bus_outside -max $bus_output_delay $bus_outputs
 set_output_delay {*}$bus_outside -min 0 $bus_outputs
 
 # resets
-# rst_core_n is asynchronous and timed only by its bound in fvp_crossings.sdc, which ignores clock
-# latency; its delay is therefore given against the clock itself and not the registers' mean arrival,
-# which would add the tree's latency to a path that never meets the tree.
+# Outside shift rst_core_n is asynchronous and timed only by its bound in fvp_crossings.sdc, which
+# ignores clock latency; its delay is therefore given against the clock itself and not the registers'
+# mean arrival, which would add the tree's latency to a path that never meets the tree.
 set_input_delay -clock clk_core -max $core_test_delay [get_ports rst_core_n]
 set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
 set_input_delay {*}$bus_outside -max $bus_test_delay [get_ports hresetn]

@@ -224,15 +224,21 @@ Clocks
    * - ``hclk``
      - 250 MHz
      - 100 MHz
-     - The AHB fabric clock of the chip, asynchronous to ``clk_core``.
+     - The AHB fabric clock of the chip, asynchronous to ``clk_core`` in
+       functional mode.
        Register file and the bus side of the crossings.
 
-The two clocks have no phase relation, and the block needs none. Each
-enters on the south edge and drives its own tree inside the block. The
-Liberty views carry each tree's insertion delay as the minimum and maximum
-clock tree path of its clock pin, early and late derated. Both clocks must
-run while either reset is asserted. The top must not add a clock gate or
-divider in front of either clock pin.
+In functional mode the two clocks have no phase relation, and the block
+needs none. In scan shift they are one synchronous pair, because chain 0
+passes from the ``hclk`` flops to the ``clk_core`` flops through a lockup
+latch that opens half an ``hclk`` period after the ``hclk`` edge. The top
+must bring the rising edge of ``clk_core`` to its pin no more than 2 ns
+before or after that of ``hclk``, and the shift SDC views state the same
+window. Each clock enters on the south edge and drives its own tree inside
+the block. The Liberty views carry each tree's insertion delay as the
+minimum and maximum clock tree path of its clock pin, early and late
+derated. Both clocks must run while either reset is asserted. The top must not add a clock gate
+or divider in front of either clock pin.
 
 The arrival of each clock at the register clock pins, from the sign-off's
 timing at each corner with the BUFx4_ASAP7_75t_L driver of the SDC views,

@@ -667,12 +667,25 @@ Everything else in this section holds at both grades. The constraints take
 the ``clk_core`` period of the grade in ps from the variable
 ``CORE_PERIOD_PS``.
 
-The two clocks are asynchronous. The only paths between them are the
-request and acknowledge toggles of the two handshake crossings, the data
-that they hold stable, and each reset pin into the other domain's
-synchronizer. Each such path is bounded to one ``clk_core`` period without
-clock latency, and has no hold check, because the handshake decides when
-the data are taken. Setup uncertainty is 30 ps on ``clk_core`` and 100
+In func and bist the two clocks are asynchronous. The only paths between
+them are the request and acknowledge toggles of the two handshake
+crossings, the data that they hold stable, and each reset pin into the
+other domain's synchronizer. Each such path is bounded to one ``clk_core``
+period without clock latency, and has no hold check, because the handshake
+decides when the data are taken.
+
+In shift both clocks run at 100 MHz from one source and are timed as one
+synchronous pair, because scan chain 0 passes from the ``hclk`` flops to
+the ``clk_core`` flops through a lockup latch. The latch opens on the
+falling edge of ``hclk``, so the step has half a period for setup and half
+a period for hold, less the phase between the clocks. The top keeps the
+rising edge of ``clk_core`` at its pin within 2 ns of that of ``hclk``,
+and the shift constraints add that window to the uncertainty of every path
+between the clocks. Scan flops take their scan input in shift, so the
+paths between the clocks into their D pins keep the crossing bound and no
+hold check. Each reset pin into the other clock's synchronizer keeps its
+bound and no removal check, since both resets stay released through
+shift. Setup uncertainty is 30 ps on ``clk_core`` and 100
 ps on ``hclk``, hold uncertainty 10 ps on both, in every mode. Setup is
 timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
 variation on cells and nets and 10% on the macros, whose timing views are
