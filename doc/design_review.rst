@@ -10,8 +10,9 @@ of the architecture, rows R2-1 to R2-5 from a second reading of the plan,
 R3-1 from writing the interface specification, DR-12 to DR-14 from the
 plan of release 1.1, DR-15 to DR-18 from the plan of release 1.2, and DR-19
 to DR-23 from the plan of release 1.3, DR-24 and DR-25 from a read of
-release 1.3's constraints, interface and worst paths, and DR-26 to DR-28
-from the plan of release 1.4, the ECO.
+release 1.3's constraints, interface and worst paths, DR-26 to DR-28
+from the plan of release 1.4, the ECO, and DR-29 to DR-32 from faults found
+in release 1.4.
 Severity is blocking (wrong results in normal use), serious (wrong results
 or a lost transfer in a legal corner case, or an unmet target) or minor (a
 budget or estimate wrong without a functional effect).
@@ -170,12 +171,14 @@ budget or estimate wrong without a functional effect).
        mode, because each mode fixes it by case analysis. Its paths through
        the 16 collars to the macro pins were unchecked.
      - The controller waits 4 cycles after BIST-active rises before the
-       first access and 4 cycles after the last access before it falls.
-       The flow's timing, which sets no case analysis on the register,
-       checks these paths as multicycle paths of 4, and an assertion in
-       the controller checks the quiet cycles.
+       first March access and 4 cycles after the last access before it
+       falls. A START that waited behind a run writes the line and color
+       macros 3 cycles after their collar selects fall, so the flow's
+       timing, which sets no case analysis on the register, checks these
+       paths as multicycle paths of 3. Assertions in the controller and at
+       every macro check the quiet cycles before each access.
      - flow timing run after routing (multicycle paths from BIST-active),
-       and bench run test=bist (assertion)
+       and bench runs test=bist and test=collision (assertions)
    * - R2-5
      - serious
      - A second command written right after a first read a CORE_READY that
@@ -400,3 +403,48 @@ budget or estimate wrong without a functional effect).
        1.3's routed DEF in its own folder.
      - the frozen check's figures in the ECO's sign-off, runs r34 and r35
        (3 nets routed again)
+   * - DR-29
+     - serious
+     - A START that waits in the core behind a BIST run is lost when
+       ``hresetn`` alone falls: the bus reset's ``clk_core`` copy cleared the
+       waiting START and the command crossing's received configuration, so
+       the run ends and ``pix_tready`` never rises.
+     - The waiting START and the command crossing's received data clear on
+       the core reset only. The handshake's own state, the sequence counts
+       and the status crossing's bus-side copy still clear on either reset.
+     - extra bench run ``fvp_meet_tb`` (START behind a run, then a bus
+       reset of the least length), run r36
+   * - DR-30
+     - serious
+     - The BIST start synchronizer and its edge register left reset at 0, so
+       a ``bist_start`` pin that is high when the core leaves reset, or that
+       rose while ``rst_core_n`` was low, read as a rising edge and started a
+       run, and a START then got ERROR for 2.6 us.
+     - Both synchronizer stages and the edge register leave reset at 1, so
+       only a rise seen after the reset starts a run.
+     - extra bench run ``fvp_meet_tb`` (pin held through a core reset, high
+       from power-up, rising during reset, and a real edge after), run r36
+   * - DR-31
+     - serious
+     - The collar paths had 4 cycles, but a START that waited behind a run
+       writes the line and color macros 3 cycles after their collar
+       selects fall, and no check timed those paths at 3.
+     - The collar paths are multicycle paths of 3 cycles (2 for hold), and
+       an assertion at every macro holds each access, functional or March,
+       to 3 quiet cycles of its collar select.
+     - bench run test=collision and extra bench run ``fvp_meet_tb``
+       (assertions, which fail at 4 cycles), and the settle mode's timing
+       in run r37
+   * - DR-32
+     - serious
+     - In shift, chain 0's step from ``hclk`` to ``clk_core`` through its
+       lockup latch was constrained as an asynchronous crossing, so it had
+       no hold check, and the top was told the shift clocks need no phase
+       relation. With ``clk_core`` 4.9 ns after ``hclk`` the step fails.
+     - In shift the two clocks are one synchronous pair with a phase window
+       of 2 ns either way, stated in the integration notes and the shift
+       SDC views. Only the scan flops' D pins and the reset pins into the
+       other clock's synchronizer keep a bound without a hold check.
+     - sign-off's shift timing at both grades (lockup step setup and hold),
+       and the scan shift simulation with the layout's delays at both ends
+       of the window, runs r36 and r37

@@ -801,7 +801,8 @@ reaches a core that is not idle is dropped and does not wait. During a run
 ``clk_core`` cycles from the start to ``bist_done`` (*FVP stack processor
 plan*, section Memory BIST). Macro contents are undefined after a run. The
 pin must stay high, and then low, for at least 2 ``clk_core`` cycles for
-each rising edge to be seen.
+each rising edge to be seen. A rise of the pin while ``rst_core_n`` is low,
+or a pin that is high when the core leaves reset, starts no run.
 
 
 Resets at the ports

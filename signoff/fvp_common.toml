@@ -35,6 +35,14 @@ files = ["tests/cases/fvp_idle_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+case=short"]
 
+# requests that meet a BIST run and a reset: a START waiting behind a run through a bus reset, the
+# BIST pin held or rising through a core reset, and the first macro access after a run
+[[extra_bench]]
+top = "fvp_meet_tb"
+files = ["tests/cases/fvp_meet_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+case=waiting_start_bus_reset", "+case=held_pin_core_reset", "+case=pin_high_at_power_up", "+case=pin_rise_in_core_reset", "+case=waiting_start_collar"]
+
 # scan added by the layout
 [[inserted]]
 hold = { scan_en = 0 }
