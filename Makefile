@@ -35,10 +35,10 @@ CORE_PERIOD_PS ?= 832
 export CORE_PERIOD_PS
 FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/fvp_,clocks.sdc collar.sdc ports.sdc crossings.sdc)
 
-.PHONY: all ci signoff signoff-1.3 model-check bench early synth equiv equiv-place lint clean FORCE
+.PHONY: all ci signoff model-check bench early synth equiv equiv-place lint clean FORCE
 all: synth equiv
 ci:
-	@bash scripts/ci_steps.sh model-check ci-bench lint equiv place layout-check equiv-place early eco-config
+	@bash scripts/ci_steps.sh model-check ci-bench lint equiv place layout-check equiv-place early
 
 # reference model self-test, and the committed vectors equal to those it writes now
 model-check:
@@ -72,15 +72,14 @@ side_by_side = mkdir -p build/signoff && jobs=; for run in $(1); do \
 	done; status=0; for job in $$jobs; do wait $$job || status=1; done; \
 	for run in $(1); do config=$${run%%:*}; cat build/signoff/bench$${config\#fvp}.log; done; exit $$status
 
-# the whole sign-off from a clean build: release 1.3's routed database, the ECO of release 1.4 on
-# it, the project's own checks on the ECO's layout, and each grade's sign-off of the ECO in turn,
-# on 12 of the machine's 15 cores (make signoff SIGNOFF_ARGS=--record renews runs/signoff.csv)
+# the whole sign-off from a clean build: the layout and its views, the project's own checks, and
+# each grade's sign-off in turn, on 12 of the machine's 15 cores (make signoff SIGNOFF_ARGS=--record
+# renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
-signoff: eco-signoff
-
-# release 1.3's views, own checks and sign-off at both grades, which make signoff leaves out
-signoff-1.3: finish corner-timing timing-model-check layout-check scan-shift four-state vt-mix
-	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+OWN_CHECKS = corner-timing timing-model-check layout-check scan-shift four-state vt-mix reset-budget port-paths
+signoff: finish
+	@status=0; $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
 	  signoff run signoff/$$config.toml -j 12 $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
 	done; exit $$status
 
@@ -157,4 +156,3 @@ FORCE:
 -include flow/finish.mk
 -include flow/timing.mk
 -include scripts/checks.mk
--include eco/eco.mk

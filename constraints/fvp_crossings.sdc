@@ -26,4 +26,4 @@ set_max_delay [expr {$core_test_delay + $crossing_bound}] -ignore_clock_latency 
 # passes the pin itself.
 set_false_path -hold -from [get_ports rst_core_n]
 # hresetn into the clk_core reset synchronizer and its bypass, bounded the same way
-set_max_delay [expr {$bus_test_delay + $crossing_bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]
+set_max_delay [expr {$bus_input_delay + $crossing_bound}] -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_core]

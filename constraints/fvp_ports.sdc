@@ -52,7 +52,9 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 # mean arrival, which would add the tree's latency to a path that never meets the tree.
 set_input_delay -clock clk_core -max $core_test_delay [get_ports rst_core_n]
 set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$bus_outside -max $bus_test_delay [get_ports hresetn]
+# hresetn is released on hclk and the address-phase registers sample it, so it takes the bus's
+# input budget in func and bist
+set_input_delay {*}$bus_outside -max $bus_input_delay [get_ports hresetn]
 set_input_delay {*}$bus_outside -min 0 [get_ports hresetn]
 
 # test and bist pins, south edge

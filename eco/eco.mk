@@ -1,3 +1,4 @@
+# Kept from release 1.4, which builds with it at commit d2b4695. The Makefile no longer includes it.
 # release 1.4: hresetn at the bus's input budget, as an ECO on release 1.3's routed database
 # The frozen scripts read constraints/ by a fixed path, so the ECO stage and every view and check
 # of the ECO run from a tree whose constraints/ is the patched copy and whose other entries link
@@ -19,10 +20,7 @@ ECO_CONFIGS = fvp_eco fvp_eco_1g2
 # planted faults
 ECO_KEPT_LAYOUT = 1_floorplan.def 4_place.def 4_place.odb 4_place.v 5_cts.odb scan_chains.tsv
 
-# the bus reset's input delay in func and bist, in ps
-RESET_INPUT_PS = 1800
-
-.PHONY: eco-tree eco-stage eco-finish eco-checks eco-signoff eco-config reset-budget port-paths
+.PHONY: eco-tree eco-stage eco-finish eco-checks eco-signoff eco-config
 
 # the ECO's views and checks, made in the tree with the ECO's folders; the routed database and the
 # kept stages are never made there
@@ -85,23 +83,3 @@ eco-config: eco-tree
 	@for config in $(ECO_CONFIGS); do signoff validate signoff/$$config.toml || exit 1; done
 
 endif
-
-# the bus reset's budget in each func and bist SDC view of both grades, release 1.3's views failing
-reset-budget:
-	@$(PYTHON) scripts/check_reset_budget.py --views $(FINAL_DIR) --input-ps $(RESET_INPUT_PS) \
-	  $(foreach grade,$(GRADES),--grade $(GRADE_NAME_$(grade))=$(GRADE_PERIOD_$(grade)))
-
-# every path from an input to an output through logic alone, by grade and mode, with its setup
-# at SS and hold at FF, from the SDC views and the extracted wires, one session each
-# The open timer reads them, since the layout tool's timer gives no credit for the clock path that
-# the two ports' reference register shares, and reads those paths 22.9 ps worse at SS and 13.3 ps
-# at FF than sign-off.
-PORT_PATH_VIEWS = $(foreach grade,$(GRADES),$(foreach mode,$(SDC_MODES),$(foreach corner,SS FF,\
-  $(GRADE_NAME_$(grade))_$(mode)_$(corner))))
-port-paths: $(VIEW_WORK)/port_paths.tsv
-$(VIEW_WORK)/port_paths.tsv: $(foreach view,$(PORT_PATH_VIEWS),$(VIEW_WORK)/port_paths_$(view).tsv)
-	cat $^ > $@ && cat $@
-$(VIEW_WORK)/port_paths_%.tsv: $(FINAL_DIR)/%.sdc eco/port_paths.tcl flow/view_session.tcl
-	corner=$$(echo $* | sed 's/.*_//') && export CORNER=$$corner VIEW_SDC=$< VIEW_NAME=$* PORT_PATHS=$@.part \
-	  VIEW_SPEF=$(FINAL_DIR)/fvp_$$corner.spef VIEW_WORK=$(VIEW_WORK) && \
-	  $(call view_run,$(OPENROAD),eco/port_paths.tcl,$(VIEW_WORK)/port_paths_$*.log) && mv $@.part $@

@@ -32,3 +32,28 @@ $(LAYOUT_DIR)/8_timing.rpt: $(foreach run,$(TIMING_RUNS),$(LAYOUT_DIR)/8_timing_
 	{ echo "grade $$(head -n 1 $<)"; for report in $^; do name=$$(basename $$report .rpt); \
 	  sed -n '2,$$p' $$report | sed "s/^/$$(echo $${name#8_timing_} | cut -d_ -f1) /"; done; } > $@
 	cat $@
+
+# the bus reset's input delay in func and bist, in ps
+RESET_INPUT_PS = 1800
+
+.PHONY: reset-budget port-paths
+
+# the bus reset's budget in each func and bist SDC view of both grades
+reset-budget:
+	@$(PYTHON) scripts/check_reset_budget.py --views $(FINAL_DIR) --input-ps $(RESET_INPUT_PS) \
+	  $(foreach grade,$(GRADES),--grade $(GRADE_NAME_$(grade))=$(GRADE_PERIOD_$(grade)))
+
+# every path from an input to an output through logic alone, by grade and mode, with its setup
+# at SS and hold at FF, from the SDC views and the extracted wires, one session each
+# The open timer reads them, since the layout tool's timer gives no credit for the clock path that
+# the two ports' reference register shares, and reads those paths 22.9 ps worse at SS and 13.3 ps
+# at FF than sign-off.
+PORT_PATH_VIEWS = $(foreach grade,$(GRADES),$(foreach mode,$(SDC_MODES),$(foreach corner,SS FF,\
+  $(GRADE_NAME_$(grade))_$(mode)_$(corner))))
+port-paths: $(VIEW_WORK)/port_paths.tsv
+$(VIEW_WORK)/port_paths.tsv: $(foreach view,$(PORT_PATH_VIEWS),$(VIEW_WORK)/port_paths_$(view).tsv)
+	cat $^ > $@ && cat $@
+$(VIEW_WORK)/port_paths_%.tsv: $(FINAL_DIR)/%.sdc flow/port_paths.tcl flow/view_session.tcl
+	corner=$$(echo $* | sed 's/.*_//') && export CORNER=$$corner VIEW_SDC=$< VIEW_NAME=$* PORT_PATHS=$@.part \
+	  VIEW_SPEF=$(FINAL_DIR)/fvp_$$corner.spef VIEW_WORK=$(VIEW_WORK) && \
+	  $(call view_run,$(OPENROAD),flow/port_paths.tcl,$(VIEW_WORK)/port_paths_$*.log) && mv $@.part $@

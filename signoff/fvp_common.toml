@@ -105,3 +105,18 @@ reason = "AHB-Lite subordinate inputs that a register file with no wait on burst
 committed = "views/fvp_pins_1.0.csv"
 built = "$build/final/fvp_pins.csv"
 
+# the bus reset at the bus's input budget of 1.8 ns
+# It is given as 45% of the 4.0 ns hclk period, because sign-off refuses a port's input_ns that
+# follows the locked catch-all entry, which gives input_pct, and the locked file always comes first.
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func", "bist"]
+input_pct = [0, 45]
+
+# own check on a bad input: one SDC view with 1.6 ns on hresetn
+[[fault]]
+name = "reset_budget_short"
+build = "sed -i '/hresetn/s/-max 1800 /-max 1600 /' $build/final/fvp_bist_TT.sdc"
+command = "make --no-print-directory reset-budget FINAL_DIR=$build/final"
+says = "FAIL reset-budget: fvp_bist_TT.sdc: hresetn max [1600.0], wanted 1800 ps"
+needs = ["$build/final/fvp_bist_TT.sdc"]
