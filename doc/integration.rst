@@ -237,7 +237,10 @@ before or after that of ``hclk``, and the shift SDC views state the same
 window. Each clock enters on the south edge and drives its own tree inside
 the block. The Liberty views carry each tree's insertion delay as the
 minimum and maximum clock tree path of its clock pin, early and late
-derated. Both clocks must run while either reset is asserted. The top must not add a clock gate
+derated. Both clocks must run while either reset is asserted. Outside
+reset ``hclk`` may stop between bus transfers. STATUS, BIST_FAIL and
+BIST_ADDR_i read in the first 7 ``hclk`` cycles after it restarts can show
+the core's state from before the stop. The top must not add a clock gate
 or divider in front of either clock pin.
 
 The arrival of each clock at the register clock pins, from the sign-off's

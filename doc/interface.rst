@@ -390,7 +390,9 @@ only in these cases:
 When an ABORT reaches the core, the beats transferred at the edges that
 begin and end that cycle (at most two) are taken and discarded, and
 ``pix_tready`` is low from the next cycle until the next START. The DMA
-must drop the rest of the aborted stack.
+must drop the rest of the aborted stack. Because ``pix_tready`` stays low,
+AXI4-Stream lets the DMA do so only through its own reset. A beat still
+offered at the next START is taken as that stack's first beat.
 
 The DMA may keep ``pix_tvalid`` low for any number of cycles, and the
 block waits without limit. Throughput is one beat a cycle with
@@ -403,7 +405,7 @@ The block counts beats and does not need ``pix_tlast`` or ``pix_tuser`` to
 find frames. Each accepted beat is checked: ``pix_tlast`` must be 1
 exactly on beat 3,071 of each frame and ``pix_tuser`` exactly on the first
 beat of the stack. A mismatch sets STATUS.FRAME_ERROR, which holds until
-the next START and changes nothing else, so results are computed as if the
+the next START or core reset and changes nothing else, so results are computed as if the
 framing had been correct. A stack takes exactly STRIPS x PLANES x 3,072
 beats. Beats offered after the last beat of a stack wait until the next
 START and then belong to the next stack.
@@ -618,7 +620,8 @@ Bits not listed read 0.
      - Same as the ``bist_fail`` pin.
    * - 6
      - FRAME_ERROR
-     - A framing mismatch was seen since the last START. Sticky.
+     - A framing mismatch was seen since the last START or core reset.
+       Sticky.
 
 .. list-table:: BIST_ADDR_i (0x040 + 4i)
    :header-rows: 1
@@ -910,7 +913,9 @@ register, command path, memory or port, and says where the order is free.
      - Order free. CORE_UP rises once both are released and the core has
        sent status.
    * - STATUS read while a status capture arrives
-     - A read returns one whole capture.
+     - A read returns one whole capture, with CORE_READY from the capture
+       before it, so one read can show CORE_READY = 1 with BIST_ACTIVE = 1
+       for a run that the pin has just started.
    * - Functional access and BIST access to one macro
      - Cannot meet, because a run starts only while the core is idle and
        ``pix_tready`` is low for the whole run.
