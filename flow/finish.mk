@@ -42,12 +42,12 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS = $(foreach flavor,$(CELL_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 GDS_ALLOW_EMPTY = fakeram7_256x256|fakeregfile_128x64
 
-.PHONY: cts route eco finish gds views picture unit-picture timing-model-check
+.PHONY: cts route eco finish gds views picture sdf unit-picture timing-model-check
 
 cts: $(LAYOUT_DIR)/5_cts.odb
 route: $(LAYOUT_DIR)/6_final.odb
 eco: $(LAYOUT_DIR)/7_eco.odb
-finish: gds views picture
+finish: gds views picture sdf
 gds: $(FINAL_DIR)/fvp.gds
 views: $(foreach view,$(MODEL_VIEWS),$(FINAL_DIR)/fvp_$(view).lib) $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v \
   $(foreach corner,$(SPEF_CORNERS),$(FINAL_DIR)/fvp_$(corner).spef) \
@@ -143,6 +143,16 @@ endef
 $(foreach view,$(MODEL_VIEWS),$(eval $(call model_view,$(word 1,$(subst _, ,$(view))),$(word 2,$(subst _, ,$(view))))))
 $(FINAL_DIR)/fvp.lef $(FINAL_DIR)/fvp.v: $(FINAL_DIR)/fvp_func_TT.lib ;
 $(FINAL_DIR)/fvp_%.spef: $(FINAL_DIR)/fvp_func_%.lib ;
+
+# delays of the routed layout at SS for the scan shift simulation, written beside the views or to
+# SCAN_SDF
+SCAN_SDF ?= $(FINAL_DIR)/fvp_SS.sdf
+sdf: $(SCAN_SDF)
+$(SCAN_SDF).sha256: $(LAYOUT_DIR)/7_eco.odb $(FINAL_DIR)/fvp_SS.spef layout-force
+	@$(call layout_stamp,$@,flow/sdf.tcl $(TIMING_SCRIPTS) $(LAYOUT_DIR)/7_eco.odb $(FINAL_DIR)/fvp_SS.spef,)
+$(SCAN_SDF): $(SCAN_SDF).sha256
+	export SDF_SPEF=$(FINAL_DIR)/fvp_SS.spef SDF_FILE=$@ && \
+	  $(call view_run,$(PNR),flow/sdf.tcl,$(basename $@)_sdf.log)
 
 # pin order from the routed layout
 $(FINAL_DIR)/fvp_pins.csv: $(LAYOUT_DIR)/7_eco.odb flow/pin_order.py

@@ -2,7 +2,6 @@ include tools/sim.mk
 
 CHECKS_DIR = build/checks
 CHECK_SECONDS = 1800
-VERILATOR ?= verilator
 
 .PHONY: scan-shift four-state vt-mix power-breakdown
 
@@ -10,12 +9,12 @@ VERILATOR ?= verilator
 need_files = for file in $(2); do \
   [ -f $$file ] || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
 
-# the models of tb/models for the cells that the Liberty models leave out, for a netlist run
+# the models of tb/models for the cells that CELL_MODELS leaves out, for a netlist run
 # $(call models_beside,CELL_MODELS)
 models_beside = $$(for model in $(MODELS); do name=$$(basename $${model%.*}); \
   grep -q "^module $$name\b" $(1) || echo $$model; done)
 
-# The layout grows the macros' clock gates, and the Liberty models leave every clock gate out, so
+# The layout grows the macros' clock gates, and the cell models leave every clock gate out, so
 # each larger gate of the netlist gets the project's ICGx1 model under its own name.
 # $(call gate_models,NETLIST,OUTPUT)
 gate_models = for cell in $$(grep -o '^ *ICGx[0-9a-zA-Z]*_ASAP7_75t_[A-Z]* ' $(1) | sort -u); do \
@@ -26,32 +25,49 @@ gate_models = for cell in $$(grep -o '^ *ICGx[0-9a-zA-Z]*_ASAP7_75t_[A-Z]* ' $(1
 need_cell_models = ( $(call cell_models_run,$(2),$(SYNTH_LIBERTY)) ) \
   || { echo "FAIL $(1): no cell models from the Liberty views"; exit 1; }
 
-# scan shift through every chain of the final netlist, at the specification's shift clock of
-# 100 MHz on both clocks. SCAN_NETLIST=$(LAYOUT_DIR)/4_place.v takes the placed netlist, and
-# SCAN_SIM=verilator runs the same testbench in Verilator.
+# scan shift through every chain of the final netlist with the routed layout's delays at SS (make
+# sdf), at the specification's shift clock of 100 MHz on both clocks, once at each end of the
+# window that the shift constraints give clk_core's edge less hclk's at the pins. A run fails on a
+# missing SDF, one not annotated in full, or a timing check that fires. SCAN_OFFSETS_NS takes other
+# offsets in ns, negative where clk_core comes first.
 SCAN_NETLIST ?= $(FINAL_DIR)/fvp.v
 SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.tsv
+SCAN_OFFSETS_NS ?= -2 2
 SCAN_PERIOD_NS = 10
-SCAN_SIM ?= sim
 SCAN_DIR = $(CHECKS_DIR)/scan_shift
-SCAN_PLUSARGS = +period_ns=$(SCAN_PERIOD_NS)
-SCAN_COMMAND_sim = $(call sim_command,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR),$(SCAN_PLUSARGS))
-SCAN_COMMAND_verilator = $(VERILATOR) --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps \
-    -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -I$(SCAN_DIR) --Mdir $(SCAN_DIR)/verilator \
-    -o scan_shift -f $(SCAN_DIR)/files.f > $(SCAN_DIR)/verilator_build.log 2>&1 \
-  && $(SCAN_DIR)/verilator/scan_shift +verilator+rand+reset+2 $(SCAN_PLUSARGS)
+
+# The kit's models with specify blocks are RVT only. Each flavor of the netlist gets a copy under
+# its own cell names, at 1 ps precision so that no SDF delay rounds to 10 ps, and without the
+# clock gates, which keep the project's model.
+SCAN_KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SCAN_FLAVORS = L SL
+scan_cell_models = for flavor in $(SCAN_FLAVORS); do \
+  sed -e '/^module ICG/,/^endmodule/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" \
+    -e 's|^`timescale 1ns/10ps|`timescale 1ns/1ps|' $(SCAN_KIT_MODELS); done > $(1)
+
+# one run at the loop's offset, judged by the testbench and then by the annotation
+SCAN_LOG = $(SCAN_DIR)/scan_shift_$$offset.log
+SCAN_TIMING_CHECKS = $(SCAN_DIR)/timing_checks_$$offset.tsv
+SCAN_PLUSARGS = +period_ns=$(SCAN_PERIOD_NS) +offset_ns=$$offset \
+  $(call sim_sdf_options,scan_shift_tb.dut,$(SCAN_SDF),$(SCAN_TIMING_CHECKS))
+SCAN_COMMAND = $(call sim_command,$(SCAN_DIR)/files.f,scan_shift_tb,$(SCAN_DIR),$(SCAN_PLUSARGS)); \
+  status=\$$?; $(call sim_sdf_verdict,scan-shift,$(SCAN_LOG),$(SCAN_SDF),$(SCAN_TIMING_CHECKS)) || status=1; \
+  exit \$$status
 
 scan-shift:
-	$(if $(SCAN_COMMAND_$(SCAN_SIM)),,@echo "FAIL scan-shift: SCAN_SIM is $(SCAN_SIM), not sim or verilator"; exit 1)
-	@$(call need_files,scan-shift,$(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(MODELS))
+	@$(call need_files,scan-shift,$(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_SDF) $(MODELS))
+	@$(if $(SCAN_KIT_MODELS),,echo "FAIL scan-shift: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1)
+	@$(if $(strip $(SCAN_OFFSETS_NS)),,echo "FAIL scan-shift: SCAN_OFFSETS_NS names no offset"; exit 1)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
-	@$(call need_cell_models,scan-shift,$(SCAN_DIR)/cells.v)
+	@$(call scan_cell_models,$(SCAN_DIR)/cells.v)
 	@$(PYTHON) scripts/scan_chain_map.py --chains $(SCAN_CHAIN_LIST) --output $(SCAN_DIR)/scan_chain_map.svh
 	@$(call gate_models,$(SCAN_NETLIST),$(SCAN_DIR)/gates.v)
 	@printf '%s\n' $(SCAN_DIR)/cells.v $(call models_beside,$(SCAN_DIR)/cells.v) $(SCAN_DIR)/gates.v $(SCAN_NETLIST) \
 	  scripts/scan_shift_tb.sv > $(SCAN_DIR)/files.f
-	@echo "scan shift of $(SCAN_NETLIST) in $(SCAN_DIR)"
-	@scripts/run_check.sh scan-shift $(SCAN_DIR)/scan_shift.log $(CHECK_SECONDS) "$(SCAN_COMMAND_$(SCAN_SIM))"
+	@echo "scan shift of $(SCAN_NETLIST) with the delays of $(SCAN_SDF) in $(SCAN_DIR)"
+	@status=0; for offset in $(SCAN_OFFSETS_NS); do \
+	  scripts/run_check.sh scan-shift $(SCAN_LOG) $(CHECK_SECONDS) "$(SCAN_COMMAND)" || status=1; \
+	done; exit $$status
 
 # four-state simulation from an unknown start through both resets, idle cycles, a bus access
 # and a few pixel beats, on the rtl and then on the final netlist (FOUR_STATE_NETLIST= leaves the

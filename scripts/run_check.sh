@@ -17,7 +17,7 @@ fi
 
 grep -v -E "^(PASS|FAIL) $name:" "$log" | tail -n 15
 if [[ $verdict == FAIL* ]]; then
-  echo "$verdict"
+  grep -E "^FAIL $name:" "$log"
 elif [ $status -eq 124 ]; then
   echo "FAIL $name: no verdict within $seconds s (log $log)"
 else

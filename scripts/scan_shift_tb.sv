@@ -7,9 +7,7 @@ module scan_shift_tb;
   localparam int REPORT_LIMIT = 10;
 
   real period_ns = 10.0;
-  real skew_ns = 2.0;
-  real core_delay_ns = 0.0;
-  real bus_delay_ns = 0.0;
+  real offset_ns = 0.0;
   int unsigned seed = 1;
 
   logic clk_core = 1'b0;
@@ -67,36 +65,49 @@ module scan_shift_tb;
   );
 
   // clocks
-  // Each clock rises once in every period, at its own delay into the period. The testbench runs
-  // once with hclk late and once with clk_core late, so a chain that changes domain shifts
-  // correctly only through its lockup latch, whichever domain comes first.
+  // offset_ns is clk_core's rising edge less hclk's, at the pins. Every period has one rising edge
+  // of each clock, and the testbench samples the chains and presents the next bits at the quiet
+  // point, halfway between the later edge and the next edge of the earlier clock. The first edges
+  // come one period late, so that the clock trees settle from their unknown start while both
+  // clocks are low.
+  real core_delay_ns;
+  real bus_delay_ns;
+  real quiet_ns;
+  event quiet;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("skew_ns=%f", skew_ns));
+    void'($value$plusargs("offset_ns=%f", offset_ns));
     void'($value$plusargs("seed=%d", seed));
+    if (offset_ns <= -period_ns + 1.0 || offset_ns >= period_ns - 1.0) begin
+      $display("FAIL scan-shift: offset of %.3f ns leaves less than 1 ns between the edges", offset_ns);
+      $fatal(1, "scan shift offset");
+    end
+    core_delay_ns = offset_ns > 0.0 ? offset_ns : 0.0;
+    bus_delay_ns = offset_ns < 0.0 ? -offset_ns : 0.0;
+    quiet_ns = (period_ns + core_delay_ns + bus_delay_ns) / 2.0;
     fork
       begin : core_clock
-        real delay;
+        #(period_ns + core_delay_ns);
         forever begin
-          delay = core_delay_ns;
-          if (delay > 0.0) begin
-            #(delay);
-          end
           clk_core = 1'b1;
           #(period_ns / 2.0) clk_core = 1'b0;
-          #(period_ns / 2.0 - delay);
+          #(period_ns / 2.0);
         end
       end
       begin : bus_clock
-        real delay;
+        #(period_ns + bus_delay_ns);
         forever begin
-          delay = bus_delay_ns;
-          if (delay > 0.0) begin
-            #(delay);
-          end
           hclk = 1'b1;
           #(period_ns / 2.0) hclk = 1'b0;
-          #(period_ns / 2.0 - delay);
+          #(period_ns / 2.0);
+        end
+      end
+      begin : quiet_point
+        #(quiet_ns);
+        forever begin
+          -> quiet;
+          #(period_ns);
         end
       end
     join_none
@@ -135,9 +146,9 @@ module scan_shift_tb;
     checked_shifts++;
   endtask
 
-  // present one bit to each chain at the falling edge, to be taken at the next rising edge
+  // present one bit to each chain at the quiet point, to be taken at the next rising edges
   task automatic shift(input logic [CHAINS-1:0] bits, input bit check, input string phase);
-    @(negedge clk_core);
+    @(quiet);
     if (check) begin
       compare(phase);
     end
@@ -156,21 +167,22 @@ module scan_shift_tb;
   int lockups;
   string failing_list;
   string latch_words;
+  string phase_words;
 
-  task automatic check_lengths(input string late_clock);
+  task automatic check_lengths();
     for (int c = 0; c < CHAINS; c++) begin
       if (measured_length[c] != CHAIN_LENGTH[c]) begin
         failing[c] = 1'b1;
         wrong_lengths++;
-        $display("scan shift: %s late, chain %0d is %0d shifts long, the chain list has %0d flops",
-                 late_clock, c, measured_length[c], CHAIN_LENGTH[c]);
+        $display("scan shift: chain %0d is %0d shifts long, the chain list has %0d flops",
+                 c, measured_length[c], CHAIN_LENGTH[c]);
       end
       shortest = measured_length[c] < shortest ? measured_length[c] : shortest;
       longest_seen = measured_length[c] > longest_seen ? measured_length[c] : longest_seen;
     end
   endtask
 
-  task automatic run_patterns(input string late_clock);
+  task automatic run_patterns();
     for (int c = 0; c < CHAINS; c++) begin
       measured_length[c] = -1;
     end
@@ -192,7 +204,7 @@ module scan_shift_tb;
         end
       end
     end
-    check_lengths(late_clock);
+    check_lengths();
 
     // alternating input, which toggles every flop in every shift
     for (int n = 0; n < LONGEST + MARGIN; n++) begin
@@ -226,12 +238,7 @@ module scan_shift_tb;
     longest_seen = 0;
     wrong_lengths = 0;
 
-    // the delays change between two falling edges of clk_core and act from the next period
-    bus_delay_ns = skew_ns;
-    run_patterns("hclk");
-    core_delay_ns = skew_ns;
-    bus_delay_ns = 0.0;
-    run_patterns("clk_core");
+    run_patterns();
 
     lockups = 0;
     failing_list = "";
@@ -248,13 +255,18 @@ module scan_shift_tb;
       latch_words = "lockup latch";
     end
 
+    phase_words = $sformatf("clk_core %.3f ns after hclk", offset_ns);
+    if (offset_ns < 0.0) begin
+      phase_words = $sformatf("clk_core %.3f ns before hclk", -offset_ns);
+    end
+
     if (wrong_lengths == 0 && mismatches == 0) begin
-      $display("PASS scan-shift: %0d chains, %0d flops, %0d %s, %0d to %0d shifts long, %0d shifts checked with either clock %.1f ns late",
-               CHAINS, FLOPS, lockups, latch_words, shortest, longest_seen, checked_shifts, skew_ns);
+      $display("PASS scan-shift: %0d chains, %0d flops, %0d %s, %0d to %0d shifts long, %0d shifts checked, %s",
+               CHAINS, FLOPS, lockups, latch_words, shortest, longest_seen, checked_shifts, phase_words);
       $finish;
     end else begin
-      $display("FAIL scan-shift: %0d chains, wrong: %s, %0d to %0d shifts long, %0d mismatches in %0d shifts",
-               CHAINS, failing_list, shortest, longest_seen, mismatches, checked_shifts);
+      $display("FAIL scan-shift: %0d chains, wrong: %s, %0d to %0d shifts long, %0d mismatches in %0d shifts, %s",
+               CHAINS, failing_list, shortest, longest_seen, mismatches, checked_shifts, phase_words);
       $fatal(1, "scan shift failed");
     end
   end

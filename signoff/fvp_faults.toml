@@ -4,7 +4,7 @@ name = "scan_chain_skips_flop"
 build = "python3 tests/cases/break_scan_chain.py --netlist $build/final/fvp.v --chains $build/layout/scan_chains.tsv --output $build/final/fvp_broken.v && mv $build/final/fvp_broken.v $build/final/fvp.v"
 command = "make --no-print-directory scan-shift FINAL_DIR=$build/final LAYOUT_DIR=$build/layout"
 says = "FAIL scan-shift: 12 chains, wrong: 4,"
-needs = ["$build/final/fvp.v"]
+needs = ["$build/final/fvp.v", "$build/final/fvp_SS.sdf"]
 
 # The netlist part of the check is left out, because the netlist is built from the unpatched rtl.
 [[fault]]
