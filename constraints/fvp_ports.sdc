@@ -49,9 +49,15 @@ set_output_delay {*}$bus_outside -min 0 $bus_outputs
 # resets
 # Outside shift rst_core_n is asynchronous and timed only by its bound in fvp_crossings.sdc, which
 # ignores clock latency; its delay is therefore given against the clock itself and not the registers'
-# mean arrival, which would add the tree's latency to a path that never meets the tree.
-set_input_delay -clock clk_core -max $core_test_delay [get_ports rst_core_n]
-set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
+# mean arrival, which would add the tree's latency to a path that never meets the tree. Shift times
+# it as a synchronous input, so there it counts from the mean arrival as the other inputs do.
+if {$fvp_mode eq "shift"} {
+  set core_reset_outside $core_outside
+} else {
+  set core_reset_outside [list -clock clk_core]
+}
+set_input_delay {*}$core_reset_outside -max $core_test_delay [get_ports rst_core_n]
+set_input_delay {*}$core_reset_outside -min 0 [get_ports rst_core_n]
 # hresetn is released on hclk and the address-phase registers sample it, so it takes the bus's
 # input budget in func and bist
 set_input_delay {*}$bus_outside -max $bus_input_delay [get_ports hresetn]
