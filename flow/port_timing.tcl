@@ -83,6 +83,18 @@ proc ps {seconds} {
   sta::time_sta_ui $seconds
 }
 
+# An input's figure follows from its slack, and an output's is its arrival. The output path of
+# least slack need not arrive latest (or, for min, earliest), since each launching register shares
+# a different part of its clock path with the reference register, so outputs go by arrival.
+proc worse_path_end {path_end than direction delay} {
+  if {$direction eq "output"} {
+    set arrival [$path_end data_arrival_time]
+    set other [$than data_arrival_time]
+    return [expr {$delay eq "max" ? $arrival > $other : $arrival < $other}]
+  }
+  return [expr {[get_property $path_end slack] < [get_property $than slack]}]
+}
+
 # worst path end of a port to or from a register of its own clock, or else the worst crossing
 # into another clock, which the block bounds by set_max_delay and its view times as a check
 proc port_path_end {port direction delay} {
@@ -112,7 +124,7 @@ proc port_path_end {port direction delay} {
     if {[$path_end is_path_delay] || ($direction eq "input" && ![$path_end is_check])} {
       continue
     }
-    if {$worst eq "" || [get_property $path_end slack] < [get_property $worst slack]} {
+    if {$worst eq "" || [worse_path_end $path_end $worst $direction $delay]} {
       set worst $path_end
     }
   }
