@@ -370,6 +370,26 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.7%
      - r35-release.rst
+   * - r36
+     - d2b4695
+     - four faults of release 1.4, checks before and after the mends
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r36-faults.rst
+   * - r37
+     - a6e90a2
+     - new layout of release 1.5, sign-off of both grades (closing)
+     - +17.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 54.7%
+     - r37-closing.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
