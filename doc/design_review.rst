@@ -348,12 +348,13 @@ budget or estimate wrong without a functional effect).
        40% of the bus period (1.6 ns). At 1.8 ns release 1.3's path from
        ``hresetn`` to ``ahb_hresp`` reads -52 ps at SS, because an 85 ps
        hold delay cell sits on the pin's trunk ahead of the output gates.
-     - Release 1.4 gives ``hresetn`` 1.8 ns in func and bist, and an ECO on
-       release 1.3's routed database moves the delay cell off the outputs'
-       branch.
-     - sign-off of the ECO at both grades with the ``hresetn`` target, runs
-       r34 and r35 (output setup of ``ahb_hresp`` and ``ahb_hreadyout`` at
-       SS)
+     - The constraints give ``hresetn`` 1.8 ns in func and bist. Release 1.4
+       moved the delay cell off the outputs' branch by an ECO on release
+       1.3's routed database; the new layout of release 1.5 places it on the
+       register branch by its own hold repair.
+     - sign-off at both grades with the ``hresetn`` target, runs r34 and r35
+       (the ECO) and r37 (output setup of ``ahb_hresp`` and
+       ``ahb_hreadyout`` at SS)
    * - DR-25
      - minor
      - The interface's list of paths from an input to an output named
@@ -371,8 +372,9 @@ budget or estimate wrong without a functional effect).
        2.432 ns, and the views' read-back check would still pass against
        the same stale files.
      - The ECO stage, the views, the own checks and the ECO's sign-off
-       configurations run from ``build/eco/tree``, whose ``constraints/``
-       is the patched copy. ``make reset-budget`` fails unless every func
+       configurations of release 1.4 ran from ``build/eco/tree``, whose
+       ``constraints/`` was the patched copy. From release 1.5 the
+       constraints themselves carry the budget. ``make reset-budget`` fails unless every func
        and bist SDC view gives ``hresetn`` 1,800 ps and bounds of 2,800
        and 2,632 ps.
      - ``make reset-budget`` on the ECO's views (12 passed) and on release

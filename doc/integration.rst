@@ -11,6 +11,24 @@ SRAM macros, placed as that document's section Macro placement gives them.
 Its ports and registers are specified in *FVP interface*.
 
 
+Release 1.5
+===========
+
+Release 1.5 replaces release 1.4 in place at both grades, with a new layout
+of mended RTL. The ports, the pin order view, the outline, the keep-out, the
+modes and every port budget are those of release 1.4, ``hresetn`` at 1.8 ns
+among them, and the top takes the new views of its grade. One requirement
+on the top is new: in scan shift the rising edge of ``clk_core`` at its pin
+must lie no more than 2 ns before or after that of ``hclk`` (section
+Clocks), which the shift SDC views now state. In functional mode the clocks
+still need no phase relation. Inside the block a START that waits behind a
+BIST run survives a bus reset alone, a ``bist_start`` pin that is high when
+the core leaves reset starts no run, and the paths through the memory
+collars are timed at 3 cycles (*FVP interface*, sections Requests that meet
+and Memory BIST). The hold delay on ``hresetn`` now lies on the register
+and synchronizer branch as the layout placed it, with no ECO.
+
+
 Release 1.4
 ===========
 

@@ -301,8 +301,8 @@ mode, so ``rst_core_n`` reaches ``pix_tready`` and ``res_tvalid`` through
 logic alone only in shift mode, through the synchronizer's test-mode
 bypass. In func and bist it reaches them through the asynchronous clear of
 its synchronizer, which is not a timed path. The slacks are those of the
-release 1.4 layout at both grades, which are equal because no such path
-meets ``clk_core``'s period (``make port-paths``, run r34).
+release 1.5 layout at both grades, which are equal because no such path
+meets ``clk_core``'s period (``make port-paths``, run r37).
 
 .. list-table:: Input-to-output paths, slack at SS (setup) and FF (hold)
    :header-rows: 1
@@ -316,40 +316,40 @@ meets ``clk_core``'s period (``make port-paths``, run r34).
      - Hold, 1.2 GHz
    * - ``hresetn`` to ``ahb_hresp``
      - func, bist
-     - +38.6 ps
-     - +17.5 ps
-     - +38.6 ps
-     - +17.5 ps
+     - +31.8 ps
+     - +21.2 ps
+     - +31.8 ps
+     - +21.2 ps
    * - ``hresetn`` to ``ahb_hreadyout``
      - func, bist
-     - +42.3 ps
-     - +15.4 ps
-     - +42.3 ps
-     - +15.4 ps
+     - +24.9 ps
+     - +20.8 ps
+     - +24.9 ps
+     - +20.8 ps
    * - ``hresetn`` to ``ahb_hresp``
      - shift
-     - +1,838.6 ps
-     - +17.5 ps
-     - +1,838.6 ps
-     - +17.5 ps
+     - +1,831.8 ps
+     - +21.2 ps
+     - +1,831.8 ps
+     - +21.2 ps
    * - ``hresetn`` to ``ahb_hreadyout``
      - shift
-     - +1,842.3 ps
-     - +15.4 ps
-     - +1,842.3 ps
-     - +15.4 ps
+     - +1,824.9 ps
+     - +20.8 ps
+     - +1,824.9 ps
+     - +20.8 ps
    * - ``rst_core_n`` to ``pix_tready``
      - shift
-     - +5,138.8 ps
-     - +207.8 ps
-     - +5,138.8 ps
-     - +207.8 ps
+     - +1,557.2 ps
+     - +187.0 ps
+     - +1,557.2 ps
+     - +187.0 ps
    * - ``rst_core_n`` to ``res_tvalid``
      - shift
-     - +5,175.0 ps
-     - +193.1 ps
-     - +5,175.0 ps
-     - +193.1 ps
+     - +1,610.7 ps
+     - +163.4 ps
+     - +1,610.7 ps
+     - +163.4 ps
 
 The budgets that these delays leave inside the block are derived in *FVP
 stack processor plan*, section Budgets, and the mean clock arrival that
