@@ -390,6 +390,16 @@ that sign-off measured them. Area is the utilization of the core (cells, taps an
      - 0
      - 54.7%
      - r37-closing.rst
+   * - r38
+     - d217d78
+     - release runs, clean rebuild
+     - +17.8
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 54.7%
+     - r38-release.rst
 
 Overflow counts global-route edges over the real capacity; the flow also reports edges over the
 adjusted capacity (25% held back on M2 to M7), which the records give where they matter.
