@@ -442,7 +442,8 @@ budget or estimate wrong without a functional effect).
      - In shift, chain 0's step from ``hclk`` to ``clk_core`` through its
        lockup latch was constrained as an asynchronous crossing, so it had
        no hold check, and the top was told the shift clocks need no phase
-       relation. With ``clk_core`` 4.9 ns after ``hclk`` the step fails.
+       relation. With ``clk_core`` 5.0 ns after ``hclk`` chain 0 shifts
+       wrong bits.
      - In shift the two clocks are one synchronous pair with a phase window
        of 2 ns either way, stated in the integration notes and the shift
        SDC views. Only the scan flops' D pins and the reset pins into the

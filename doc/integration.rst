@@ -432,18 +432,23 @@ out flat, in ps and fF, and reads with no other file.
      - as in mission mode
    * - ``fvp_shift_*.sdc``, ``fvp_1g2_shift_*.sdc``
      - scan shift
-     - both 10 ns
+     - both 10 ns, ``clk_core`` within 2 ns of ``hclk``
      - ``test_mode`` 1, ``scan_en`` 1
      - every port 4.0 ns
 
 Every file also holds the clock uncertainty, the 5% derates on cells and
 nets and 10% on the macros, a BUFx4_ASAP7_75t_L driver on every input and
-5 fF on every output, propagated clocks, and the exceptions. These are the
-bound of one ``clk_core`` period (10 ns in shift) on paths between the
-two clocks with no hold check, the bounds on ``rst_core_n`` and on
-``hresetn`` into ``clk_core``, and the case analysis. Each exception has
-the reason from the sources written above it, and the crossings that the
-sign-off configuration lists stand ahead of the first one.
+5 fF on every output, propagated clocks, and the exceptions. In the func
+and bist files these are the bound of one ``clk_core`` period on paths
+between the two clocks with no hold check and the bounds on
+``rst_core_n`` and on ``hresetn`` into ``clk_core``. In the shift files
+the two clocks are one synchronous pair with the 2 ns window of section
+Clocks in their uncertainty, and only the paths into the scan flops' D
+pins and each reset pin's path into the other clock's synchronizer keep a
+10 ns bound without a hold check. Every file also holds the case
+analysis. Each exception has the reason from the sources written above
+it, and the crossings that the sign-off configuration lists stand ahead
+of the first one.
 
 The port delays count from the clock pin of one register of the built
 tree, the one nearest the mean clock arrival at the file's corner, as the

@@ -34,8 +34,9 @@ Ports
      - in
      - 1
      -
-     - Bus clock, 250 MHz (100 MHz in shift), asynchronous to
-       ``clk_core``.
+     - Bus clock, 250 MHz, asynchronous to ``clk_core``. In shift 100
+       MHz, with ``clk_core``'s rising edge at most 2 ns before or after
+       its own at the pins.
    * - ``rst_core_n``
      - in
      - 1
